@@ -1,0 +1,114 @@
+Integration notes
+=================
+
+One ``dtlb`` sits in each core, with the two AGUs on its west side, the
+L1 data-cache tags on its east side, the L2 and the maintenance sequencer
+to the north and the register ring to the south. These notes give what
+each neighbour must do. The exact rules and timing are in the interface
+specification, in the sections named in parentheses.
+
+AGUs
+----
+
+The lookup ports have no ready signal. Instead each result port has
+``rs<p>_stall``, a registered output, and the AGU of port ``p`` must not
+present a request in the cycle after it sees ``rs<p>_stall`` high (Stall
+rule). A request presented in the same cycle as the stall is still taken.
+The block's output budget leaves the AGU's issue logic 500 ps of the
+cycle in which it sees the stall.
+
+The AGU keeps each request until its final answer, a response with
+``rs<p>_replay`` low, because a miss is first answered with
+``rs<p>_replay`` high and then again later (Replay rule). Final answers
+come back out of order. The block returns the tag unchanged, so the AGU
+chooses tags that tell its outstanding requests apart.
+
+The AGUs must be reset with the core reset. Requests accepted before a
+core reset get no answer after it.
+
+L2 descriptor port
+------------------
+
+The L2 accepts descriptor reads with ``wk_req_ready`` and returns one
+response for each, with its identifier, in any order (Descriptor reads).
+The block holds ``wk_rsp_ready`` high whenever the core domain is out of
+reset, so the L2 need not buffer responses for it.
+
+The L2 must see the same core reset as the block. When that reset
+asserts, the L2 discards the responses to every read that is outstanding,
+and it presents no response while ``wk_rsp_ready`` is low. The block then
+leaves reset with no read outstanding and can reuse every identifier at
+once. A late response to a read from before the reset would otherwise be
+taken as the answer to a new read with the same identifier.
+
+Descriptor reads must see every store that software made to its
+translation tables before the invalidation that follows those stores.
+
+Maintenance sequencer
+---------------------
+
+The sequencer presents one operation at a time and holds ``mt_valid`` and
+its fields until ``mt_ready`` is high. It then waits for the one-cycle
+``mt_done`` pulse before it presents the next (Handshake).
+
+After ``mt_done``, every request presented to the block in a later cycle
+is translated without the entries that the operation removes (Completion
+rule). Requests presented before ``mt_done`` can still get, even after
+it, a translation that the operation removes. The core's barrier after an
+invalidation must therefore also wait for the final answers of the
+requests that it presented before ``mt_done``.
+
+An operation in progress when the core reset asserts gets no
+``mt_done``. The sequencer must be reset with the core reset and must not
+wait for it.
+
+Register port
+-------------
+
+The register ring drives a four-phase handshake on ``reg_clk`` (Register
+port). It holds ``rg_we``, ``rg_addr`` and ``rg_wdata`` stable from the
+rise of ``rg_req`` until ``rg_ack`` rises, and raises the next request
+only after ``rg_ack`` has fallen.
+
+The registers live in the core domain, so the ring must allow for the
+core reset. During a core reset and the initialization sweep after it, a
+request is held and not acknowledged. The sweep takes 256 core cycles
+after the reset is released, so a timeout in the ring must be longer
+than about 30 ``reg_clk`` cycles past the end of the core reset. A
+handshake that the core side has already acknowledged is not cut short
+by a core reset.
+
+The ring should lower ``rg_req`` while ``reg_rst_n`` is low, because a
+request held high across a register-port reset is taken as a new request
+after it (First cycle after a reset).
+
+Clocks and resets
+-----------------
+
+===============  ====================================================================
+Pin              At the boundary
+===============  ====================================================================
+``clk``          Core clock, 900 MHz, shared with the AGUs, L1 tags, L2 port and
+                 maintenance sequencer
+``reg_clk``      Register-ring clock, 100 MHz, asynchronous to ``clk``, at its own pin
+``rst_n``        Core reset, active low, shared with the AGUs, L2 port and maintenance
+                 sequencer
+``reg_rst_n``    Register-ring reset, active low, shared with the register ring
+===============  ====================================================================
+
+No port runs on a divided clock, and each clock enters at its own pin.
+Both resets may assert at any time, asynchronously, and must stay low for
+at least two cycles of their own clock with that clock running. Each is
+synchronized inside the block. Either reset can be given alone, and both
+together reset the whole block.
+
+Scan
+----
+
+The block has eight scan chains. Chains 0 to 6 are on ``clk`` and chain 7
+is on ``reg_clk``, with ``scan_in[n]`` and ``scan_out[n]`` for chain
+``n``. The test controller drives ``scan_en`` high to shift and
+``scan_mode`` high for the whole of test, which hands the internal resets
+to ``rst_n`` and ``reg_rst_n`` directly. Shift runs at 100 MHz on both
+clock pins. In functional mode both controls are held low. The chain
+lengths are in the run records under runs/.

@@ -1,0 +1,342 @@
+Design plan
+===========
+
+``dtlb`` is the data TLB and table walker of one core of a 64-core ARMv8
+server processor. It sits between the two load/store address pipes (west)
+and the L1 data-cache tags (east), with the L2 and the maintenance
+sequencer to the north and the register ring to the south. It is built in
+ASAP7 at 900 MHz as one flat level of about 48,000 standard cells and
+eight SRAM macros. What the block does at its pins is given in the
+interface specification.
+
+Units
+-----
+
+===================  =====================  ==================================================================
+Unit                 Module                 Contents
+===================  =====================  ==================================================================
+Lookup ports (2)     ``dtlb_port``          Input register, P1 stage with the permission check, output
+                                            register, stall
+Micro-TLB            ``dtlb_utlb``          ``UTLB_ENTRIES`` entries in clock-gated flops, two compare ports,
+                                            one refill port, not-recently-used replacement
+Replay queues (2)    ``dtlb_replay_queue``  Eight entries per port for misses waiting for their answer
+Main TLB             ``dtlb_mtlb``          Four ways of 256 sets, one macro per way, and the pipeline that
+                                            lookups, fills, sweeps and diagnostic reads share
+Walk unit            ``dtlb_walk_unit``     Miss-address file of eight walk contexts, the walker, and the walk
+                                            cache of 128 sets by 2 ways
+Maintenance          ``dtlb_maint``         Invalidation sweeps and the initialization sweep after reset
+Registers            ``dtlb_regs``          Controls, translation regime, error log and diagnostic read-out,
+                                            in the core domain
+Register port        ``dtlb_reg_port``      Four-phase handshake on ``reg_clk`` and its crossing into ``clk``
+===================  =====================  ==================================================================
+
+Every macro, clock gate and synchronizer sits behind a wrapper
+(``dtlb_sram_256x128``, ``dtlb_sram_128x64``, ``dtlb_clock_gate``,
+``dtlb_sync`` and ``dtlb_reset_sync``).
+
+Pipeline
+--------
+
+Each lookup port has a three-stage pipeline, and the two run side by side.
+The micro-TLB compare, page-size masking and select take one cycle (P0),
+fed from input registers at the west edge. The permission check and PA
+merge take the next (P1), and their result crosses the block to the
+output registers at the east edge.
+
+=====  =====  =======================================================  ==============================
+Cycle  Stage  Work                                                     Register at the end, place
+=====  =====  =======================================================  ==============================
+0      pins   VA arrives 555 ps into the cycle                         Input register, west strip
+1      P0     Micro-TLB compare, size mask, one-hot select             P1 register, west strip
+2      P1     Permission check, PA merge, fault code, wire to the      Output register, east edge
+              east edge
+3      pins   PA at the east pins (limit 4)                            none
+=====  =====  =======================================================  ==============================
+
+The main TLB has one pipeline of three stages. MS drives the set address
+to the four macros, M1 reads them and does the tag compare, parity check
+and way select, and M2 holds the result. One operation enters MS per
+cycle, in this order of priority: a write due from the operation in M2,
+a sweep, a diagnostic read, a fill, then lookups. That gives one main-TLB
+lookup per cycle.
+
+=====  =======  ==================================================================  ===========================
+Cycle  Stage    Work                                                                Register at the end
+=====  =======  ==================================================================  ===========================
+0      pins     VA at the west pins                                                 Input register
+1      P0       Micro-TLB miss                                                      P1 register
+2      P1, MS   Miss response, lookup granted, set address to the macros            Macro address, replay entry
+3      M1       Macro read, tag compare and parity in the channels, way select      M2 register
+4      M2       Micro-TLB refill with its overlap compare, replay entry woken       Micro-TLB entry, replay state
+5      P0       Replay issued into the slot freed by the stall                      P1 register
+6      P1       Permission check, PA merge                                          Output register
+7      pins     PA at the east pins (limit 8)                                       none
+=====  =======  ==================================================================  ===========================
+
+A main-TLB hit takes seven cycles against the limit of eight. The loop
+from M2 through the micro-TLB refill and the replay issue back to P0 has
+one cycle for each step, and its paths are placed short (see Floorplan).
+
+The walker is one shared datapath that takes one step per cycle for
+whichever of the eight walk contexts is ready, so eight walks can be in
+flight. The walk cache is probed one level per step, deepest level first.
+
+Memories
+--------
+
+===================  =============  =======================  =====  ==========================================
+Macro                Size (um)      Wrapper                  Count  Use
+===================  =============  =======================  =====  ==========================================
+``fakeram_256x128``  16.72 x 84.0   ``dtlb_sram_256x128``    4      Main-TLB way, one translation per word
+``fakeram7_128x64``  16.72 x 21.6   ``dtlb_sram_128x64``     4      Walk-cache way, one tag and one data macro
+===================  =============  =======================  =====  ==========================================
+
+The main-TLB word holds 125 bits of entry and 3 spare bits.
+
+==========  =====  ==================================================
+Field       Bits   Meaning
+==========  =====  ==================================================
+valid       1
+size        2      4 KB, 2 MB or 1 GB
+vpn         36     VA[47:12]
+asid        16
+vmid        16
+global      1
+ns          1
+ppn         36     PA[47:12]
+attr        8      MAIR byte
+sh          2      Stage-1 SH
+ap          2      Stage-1 AP[2:1]
+s2ap        2      Stage-2 S2AP
+s2          1      Walked with stage 2 on
+parity      2      One bit over the tag fields, one over the data
+==========  =====  ==================================================
+
+The macros have one typical timing view only. Their arcs carry a 10%
+derate, twice that of the cells, and every timing figure that rests on
+them is an estimate. Their read data is valid only in the cycle after the
+access. All their pins lie on one long edge in M4.
+
+Clocks, resets and scan
+-----------------------
+
+* ``clk`` times everything but the register-port interface. ``reg_clk``
+  times only the ``rg_`` capture and launch registers.
+* The register request crosses into ``clk`` through a two-flop
+  synchronizer, with address and data held stable behind it. The
+  acknowledge crosses back the same way, with the read data held stable
+  while it is high. Each crossing path has a maximum delay of 1 ns, and
+  hold between the two clocks is not checked.
+* Each reset is synchronized in its own domain, asserted asynchronously
+  and released on the second clock edge. Every other register uses a
+  synchronous reset, because the kit's scan flops have no asynchronous
+  reset. Only control state is reset.
+* Scan is full scan with seven chains on ``clk`` and one on ``reg_clk``,
+  never mixed. The flops are swapped for scan flops after the floorplan
+  and stitched by location after a first global placement. ``scan_en``
+  drives the clock gates' test enable, ``scan_mode`` bypasses the reset
+  synchronizers, and shift runs at 100 MHz on both clock ports. The chain
+  lengths are in the run records under runs/.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each micro-TLB entry, replay-queue entry and walk context, each register
+group and each wide pipeline register has its own clock gate on the kit's
+ICG. A gate's enable covers every condition that writes a flop behind it,
+reset included. Valid and state bits can stay on the free-running clock.
+The macros are enabled only in cycles with an access.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from 50% utilization of the base netlist, counting
+cells and macros over the core.
+
+* Macros: 4 x 16.72 x 84.0 + 4 x 16.72 x 21.6 = 5,618 + 1,445, or
+  7,063 um2.
+* Cells: about 48,000 at about 0.125 um2 each, or 6,000 um2.
+* Core: (6,000 + 7,063) / 0.5 = 26,125 um2.
+* At 1.6:1 the core is 127.71 um high (rounded to the 0.27 um row) and
+  204.55 um wide. A margin of 1.08 um on each side gives a die of
+  206.71 x 129.87 um.
+
+The free area beside the macros is 19,061 um2, so the cells fill about
+31% of it before the clock tree and repair buffers, and the 8% of logic
+of the final RTL drop fits. At RTL freeze the outline is derived again in
+the same way from the synthesized cell area of the base netlist. The
+measured cell area and the frozen outline are in the run records under
+runs/.
+
+Placement
+~~~~~~~~~
+
+::
+
+                    north: clk, rst_n, scan controls, mt_, wk_
+         +-----------+-----------------------------+-----------------------------+
+         |           | maintenance, walk contexts, | WT0>|   |<WD0 WT1>|   |<WD1 |
+         |           | walker, walk-cache compare  +-----------------------------+
+    lk0_ | input and +--------------------------------------------+              | rs0_
+         | P1 regs,  | way select, parity, M2, refill and replay  | output       |
+         | micro-TLB +-----+-------+-----+-----+-------+-----+----+ registers    |
+         | replay    | MT0>| chan. |<MT1 | MT2>| chan. |<MT3 |                   |
+    lk1_ | queues    |     |   A   |     |     |   B   |     | register file,    | rs1_
+         |           |     |       |     |     |       |     | register port     |
+         +-----------+-----+-------+-----+-----+-------+-----+-------------------+
+                                         south: reg_clk, reg_rst_n, chain 7, rg_
+
+The arrows show the side on which each macro's pins lie. Positions are
+lower-left corners in the die, in um.
+
+===================  ========  ========  ===========  ==============
+Macro                x         y         Orientation  Pins face
+===================  ========  ========  ===========  ==============
+Main-TLB way 0       46.06     1.08      R180         East, channel A
+Main-TLB way 1       82.78     1.08      MX           West, channel A
+Main-TLB way 2       99.50     1.08      R180         East, channel B
+Main-TLB way 3       136.22    1.08      MX           West, channel B
+Walk-cache tag 0     118.75    107.19    MY           East
+Walk-cache data 0    145.47    107.19    R0           West
+Walk-cache tag 1     162.19    107.19    MY           East
+Walk-cache data 1    188.91    107.19    R0           West
+===================  ========  ========  ===========  ==============
+
+* The four main-TLB macros stand in a row on the south edge, starting 45
+  um from the west core edge, in two facing pairs with ways 1 and 2 back
+  to back. R180 and MX put the read-data pins at the north end of each
+  macro, next to the way-select row, and the address and write-data pins
+  at the south end. A read bit then runs at most about 37 um up its
+  channel, against 47 to 84 um in the kit's own orientation.
+* Each main-TLB channel is 20 um wide and holds its pair's tag compare,
+  parity trees and sweep compare. The vertical layers M3, M5 and M7 give
+  about 1,280 tracks over 20 um, and the pair's 532 macro signals take
+  about 40% of them. After the 2 um macro halos the rows in the channel
+  are 16 um long, which is enough for tap cells, where segments under
+  about 14 um get none in this flow.
+* Way select and the M2 register sit directly above the two channels, in
+  the 22 um band between the main-TLB row and the walk cache.
+* The micro-TLB, both ports' input and P1 registers and the replay queues
+  fill the west strip, so the lookup buses fan out over the shortest
+  distance and the refill from M2 has about 60 to 100 um to travel.
+* The walk-cache macros stand flush with the north edge in the
+  north-east corner, each tag macro facing its data macro across a 10 um
+  channel. The walker, walk contexts and walk-cache compare lie west of
+  them, above the way-select row.
+* The output registers stand on the east edge below the walk cache. The
+  register file and the register port sit in the south-east corner
+  beside the ``rg_`` pins.
+* Macros stand flush with the core edge. Soft blockages keep the placer
+  out of the channel mouths, where the read buses leave the channels.
+* Signals route on M2 to M7. The power grid uses M1 and M2 follow-pin
+  rails and M8 and M9 straps joined by via stacks, and the macros' M4
+  supply pins are joined to the M9 straps that cross them.
+
+Pins
+~~~~
+
+=====  ===================================================  =================================================
+Side   Ports                                                Reason
+=====  ===================================================  =================================================
+West   ``lk0_*`` in the upper half, ``lk1_*`` in the        The AGUs are to the west
+       lower, core scan inputs at the bottom
+East   ``rs0_*`` and ``rs1_*`` below the walk cache, core   The L1 data-cache tags are to the east
+       scan outputs at the bottom
+North  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,      The L2 and the maintenance sequencer are to the
+       then ``mt_*`` and ``wk_*``, west of the walk cache   north, and the walker lies below these pins
+South  ``reg_clk``, ``reg_rst_n``, chain 7, then ``rg_*``,  The register ring is to the south, and the
+       east of the main TLB                                 register port lies in that corner
+=====  ===================================================  =================================================
+
+Budgets
+-------
+
+The core clock period is 1,111 ps. Taking off 35 ps of setup uncertainty
+and about 15 ps of derated clock skew leaves about 1,060 ps, and with the
+5% late derate on the data path a register-to-register path may take
+about 1,000 ps, clock-to-output and setup included.
+
+==========================  ==============  =============  ============  ===================================
+Port                        External delay  Left in cycle  After derate  Consequence
+==========================  ==============  =============  ============  ===================================
+West, ``lk*``               555 ps          521 ps         about 495 ps  Only buffering before the input
+                                                                         registers
+East, ``rs*``               500 ps          576 ps         about 550 ps  Output registers at the east edge
+North, ``wk*`` and ``mt*``  445 ps          631 ps         about 600 ps  Room for a short crossing from the
+                                                                         walker
+South, ``rg*``              4 ns            5,965 ps       about 5.7 ns  No constraint of note at 100 MHz
+==========================  ==============  =============  ============  ===================================
+
+* Micro-TLB compare. Each port fans about 70 key bits out to every
+  entry, through about three levels of buffering. A masked compare, a
+  reduction over the entries and a one-hot select of about 60 result bits
+  follow. This fits in about 500 ps of logic, and the rest of the cycle
+  covers the wire within the west strip.
+* P1 crossing. The permission check and PA merge take about 200 ps,
+  leaving about 800 ps for about 160 um of buffered wire to the east edge.
+* Main-TLB address. The granted request drives the set address from the
+  west strip to macros spread over 107 um. The path loses 50 ps to the
+  early macro clock and 55 ps to the derated macro setup, and keeps
+  several hundred picoseconds in hand.
+* Main-TLB read. The derated macro access takes 240 ps (218 ps with 10%),
+  the tag compare and 128-bit parity tree run in parallel in about
+  250 ps, and the 4-way select takes about 80 ps. With the 50 ps gained
+  from the early macro clock, about 480 ps remain for the wire up the
+  channels, the crossing to the select and setup.
+* Refill and replay. The M2 result travels 60 to 100 um to the micro-TLB,
+  whose overlap compare against every entry is about as deep as the P0
+  compare. This path and the P0 compare set the west strip's density.
+* Macro hold. The macros need 50 ps of hold, 55 ps derated, and 8 ps of
+  hold uncertainty is added. The macros' clock pins are clocked about
+  50 ps before the registers that drive their inputs, so the clock-to-output
+  of the driving flop covers the rest. Clocked at the same time, each of
+  the 844 data, address and enable inputs would need delay cells at the
+  fast corner.
+* Vt mix. LVT is the base library and SLVT is used where a path needs
+  it. Its share is held under 32% of cells.
+* IR drop. The macros draw 28 mW (5 mW for each main-TLB way and 2 mW
+  for each walk-cache macro), fed from the M8 and M9 straps that cross
+  them. The limit is 3% per rail.
+
+The measured slack, hold buffers on macro inputs, Vt share and IR drop
+are in the run records under runs/.
+
+Cells and the micro-TLB size
+----------------------------
+
+=============================================  ==================
+Unit                                           Cells (estimate)
+=============================================  ==================
+Lookup ports, both                             5,000
+Micro-TLB, 16 entries                          10,000
+Replay queues, both                            6,000
+Main-TLB pipeline                              8,000
+Walk contexts and walker                       10,000
+Walk-cache control                             3,000
+Maintenance                                    1,500
+Registers and register port                    4,500
+Total                                          48,000
+=============================================  ==================
+
+Each micro-TLB entry moves the count by about 650 cells, so the accepted
+range of 12 to 20 entries spans about 45,400 to 50,600 cells. The first
+synthesis runs at 16 entries. ``UTLB_ENTRIES`` is then set to 16 plus the
+difference between 48,000 and the count, divided by 650 and rounded,
+kept within 12 to 20. It is set once, before the outline is frozen. The
+synthesized count for each run is in the run records under runs/.
+
+The design is one flat level, so no flat timing across levels is needed
+and the IR-drop limit is not shared out.
+
+Model checking
+--------------
+
+The replay and maintenance ordering rules are model-checked in two small
+Murphi models, run by ``make model``. One covers the messages (lookup,
+miss, merge, descriptor read and response, fill, replay and
+invalidation), and one follows the main-TLB pipeline cycle by cycle while
+a sweep and a fill run. What the models find, and what their writer had
+to decide, will be added to this section.
