@@ -1,0 +1,122 @@
+BUILD_DIR ?= build
+UTLB_ENTRIES ?= 16
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR = $(BUILD_DIR)/synth
+STAMPS = $(BUILD_DIR)/stamps
+
+include tools/flow.mk
+
+.PHONY: all synth floorplan global-place place ci-flow flow-checks check check-bad-input equivalence floorplan-settings FORCE
+all: place
+
+# STAGE RUNNER
+# A stage runs again only when the content of its inputs, or its settings, differ from those of its last run.
+define run_stage
+@mkdir -p $(STAMPS)
+@hash=$$({ echo '$(4)'; cat $(2); } | sha256sum | cut -c1-64); \
+if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $(STAMPS)/$(1) && echo "$(1): running" && $(3) && echo "$$hash" > $(STAMPS)/$(1); \
+fi
+endef
+
+FLOW_SETTINGS = flow/config.mk flow/layer_rc.tcl tools/flow.mk constraints/dtlb_func.sdc
+PLAN_SETTINGS = $(FLOW_SETTINGS) flow/floorplan_settings.mk
+stage_db = $(FLOW_RESULTS)/$(1).odb
+
+# SYNTHESIS
+$(SYNTH_DIR)/files.f: FORCE
+	@mkdir -p "$$(readlink -f $(BUILD_DIR))" $(SYNTH_DIR)
+	@printf '%s\n' $(abspath $(RTL_FILES)) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(STAMPS)/synth: $(SYNTH_DIR)/files.f FORCE
+	$(call run_stage,synth,$(RTL_FILES) $(SYNTH_DIR)/files.f constraints/dtlb_func.sdc tools/synth.tcl tools/flow.mk,$(SYNTHESIZE),UTLB_ENTRIES=$(UTLB_ENTRIES) $(TOOL_VERSIONS))
+
+synth: $(STAMPS)/synth
+
+# FLOORPLAN
+$(STAMPS)/1_synth: $(STAMPS)/synth FORCE
+	$(call run_stage,1_synth,$(SYNTH_DIR)/dtlb.v $(FLOW_SETTINGS),$(FLOW_IMPORT) && $(call flow_step,1_synth),$(TOOL_VERSIONS))
+
+$(STAMPS)/2_1_floorplan: $(STAMPS)/1_synth FORCE
+	$(call run_stage,2_1_floorplan,$(call stage_db,1_synth) flow/floorplan.tcl flow/scan_insert.tcl $(PLAN_SETTINGS),$(call flow_step,2_1_floorplan) && $(call flow_def,2_1_floorplan),$(TOOL_VERSIONS))
+
+$(STAMPS)/2_2_floorplan_macro: $(STAMPS)/2_1_floorplan FORCE
+	$(call run_stage,2_2_floorplan_macro,$(call stage_db,2_1_floorplan) $(PLAN_SETTINGS),$(call flow_step,2_2_floorplan_macro) && $(call flow_def,2_2_floorplan_macro),$(TOOL_VERSIONS))
+
+$(STAMPS)/2_3_floorplan_tapcell: $(STAMPS)/2_2_floorplan_macro FORCE
+	$(call run_stage,2_3_floorplan_tapcell,$(call stage_db,2_2_floorplan_macro) flow/tapcell.tcl $(PLAN_SETTINGS),$(call flow_step,2_3_floorplan_tapcell) && $(call flow_def,2_3_floorplan_tapcell),$(TOOL_VERSIONS))
+
+$(STAMPS)/2_4_floorplan_pdn: $(STAMPS)/2_3_floorplan_tapcell FORCE
+	$(call run_stage,2_4_floorplan_pdn,$(call stage_db,2_3_floorplan_tapcell) flow/pdn.tcl $(PLAN_SETTINGS),$(call flow_step,2_4_floorplan_pdn) && $(call flow_step,2_floorplan) && $(call flow_step,2_floorplan.sdc) && $(call flow_def,2_4_floorplan_pdn),$(TOOL_VERSIONS))
+
+floorplan: $(STAMPS)/2_4_floorplan_pdn
+
+# PLACEMENT
+$(STAMPS)/3_1_place_gp_skip_io: $(STAMPS)/2_4_floorplan_pdn FORCE
+	$(call run_stage,3_1_place_gp_skip_io,$(call stage_db,2_floorplan) $(PLAN_SETTINGS),$(call flow_step,3_1_place_gp_skip_io) && $(call flow_def,3_1_place_gp_skip_io),$(TOOL_VERSIONS))
+
+$(STAMPS)/3_2_place_iop: $(STAMPS)/3_1_place_gp_skip_io FORCE
+	$(call run_stage,3_2_place_iop,$(call stage_db,3_1_place_gp_skip_io) $(PLAN_SETTINGS),$(call flow_step,3_2_place_iop) && $(call flow_def,3_2_place_iop),$(TOOL_VERSIONS))
+
+$(STAMPS)/3_3_place_gp: $(STAMPS)/3_2_place_iop FORCE
+	$(call run_stage,3_3_place_gp,$(call stage_db,3_2_place_iop) flow/scan_stitch.tcl $(PLAN_SETTINGS),$(call flow_step,3_3_place_gp) && $(call flow_def,3_3_place_gp),$(TOOL_VERSIONS))
+
+$(STAMPS)/3_4_place_resized: $(STAMPS)/3_3_place_gp FORCE
+	$(call run_stage,3_4_place_resized,$(call stage_db,3_3_place_gp) $(PLAN_SETTINGS),$(call flow_step,3_4_place_resized) && $(call flow_def,3_4_place_resized),$(TOOL_VERSIONS))
+
+$(STAMPS)/3_5_place_dp: $(STAMPS)/3_4_place_resized FORCE
+	$(call run_stage,3_5_place_dp,$(call stage_db,3_4_place_resized) $(PLAN_SETTINGS),$(call flow_step,3_5_place_dp) && $(call flow_step,3_place) && $(call flow_step,3_place.sdc) && $(call flow_def,3_5_place_dp),$(TOOL_VERSIONS))
+
+global-place: $(STAMPS)/3_3_place_gp
+place: $(STAMPS)/3_5_place_dp
+
+STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+.PHONY: $(STAGES)
+$(STAGES): %: $(STAMPS)/%
+
+# CHECKS
+# CI lays the design out through global placement, holds it to its constraints, floorplan and scan targets, and proves
+# the placed netlist equal to the RTL.
+CHECK_STAGE ?= 3_3_place_gp
+
+flow-checks: $(STAMPS)/$(CHECK_STAGE)
+	$(call flow_checks,$(CHECK_STAGE),func)
+	$(call flow_checks,$(CHECK_STAGE),shift)
+	$(call flow_log_check,$(wildcard $(FLOW_LOGS)/[123]_*.log))
+
+check: $(STAMPS)/$(CHECK_STAGE)
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/$(CHECK_STAGE).def --settings flow/floorplan_settings.mk \
+	  --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt $(if $(filter 3_5% 3_place,$(CHECK_STAGE)),--legal)
+
+# The floorplan check must reject a layout with a macro turned the wrong way.
+check-bad-input:
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad_orientation.def --settings flow/floorplan_settings.mk \
+	  --config flow/config.mk --chains tests/cases/floorplan_bad_orientation.chains > $(BUILD_DIR)/check_bad_input.log 2>&1; then \
+	  cat $(BUILD_DIR)/check_bad_input.log; echo "check_floorplan.py accepted a bad floorplan"; exit 1; \
+	else \
+	  cat $(BUILD_DIR)/check_bad_input.log; echo "check_floorplan.py rejected the bad floorplan as it should"; \
+	fi
+
+equivalence: $(STAMPS)/$(CHECK_STAGE)
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call flow_netlist,$(CHECK_STAGE))
+	$(EQUIVALENCE_REFERENCE)
+	$(call EQUIVALENCE_CANDIDATE,$(CHECK_STAGE))
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	$(EQUIVALENCE_JOB)
+	$(EQUIVALENCE_CHECK)
+
+ci-flow: flow-checks check check-bad-input equivalence
+
+# OUTLINE
+# The outline is derived again at RTL freeze from the base netlist's cell area.
+CELL_AREA ?= 6000
+floorplan-settings:
+	python3 flow/floorplan.py --cell-area $(CELL_AREA) -o flow/floorplan_settings.mk
+
+FORCE:
