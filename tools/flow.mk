@@ -12,7 +12,7 @@ FLOW_WORK = $(abspath $(BUILD_DIR))/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dtlb/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/dtlb/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dtlb/base
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
   SYNTH_NETLIST=$(abspath $(SYNTH_DIR))/dtlb.v DONT_USE_CELLS='$(FLOW_DONT_USE)'

@@ -17,8 +17,10 @@ read_lef -library [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/
 
 # CELLS
 # Every flop must have a scan twin with the same output, so DFFHQx4 (Q only) and the low-phase flops are barred.
-# The placer's barred sizes are kept out here too. SLVT cells cost more than their leakage alone so that they stay under a third of the cells.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
+# The placer's barred sizes are kept out here too. The full adder's sum output is slow and weak, and made the main-TLB parity
+# trees 90 ps late after placement, so XOR trees are built from two-input gates.
+# SLVT cells cost more than their leakage alone so that they stay under a third of the cells.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
 set_layout_estimate -figures {leak_price 0.5}
 
 # REGISTERS
