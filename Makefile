@@ -1,12 +1,12 @@
 BUILD_DIR ?= build
-UTLB_ENTRIES ?= 16
+UTLB_ENTRIES ?= 20
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR = $(BUILD_DIR)/synth
 STAMPS = $(BUILD_DIR)/stamps
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan global-place place ci-flow flow-checks check check-bad-input equivalence floorplan-settings FORCE
+.PHONY: ci ci-signoff ci-early all synth floorplan global-place place ci-flow flow-checks check check-bad-input equivalence floorplan-settings FORCE
 all: place
 
 # STAGE RUNNER
@@ -118,5 +118,21 @@ ci-flow: flow-checks check check-bad-input equivalence
 CELL_AREA ?= 6000
 floorplan-settings:
 	python3 flow/floorplan.py --cell-area $(CELL_AREA) -o flow/floorplan_settings.mk
+
+# CONTINUOUS INTEGRATION
+# Sign-off of the sources and the bench, the flow through global placement with its checks, and the early sign-off
+# of the placed layout's constraints and taps.
+SIGNOFF_CONFIG = signoff/dtlb.toml
+CI_CHECKS ?= lock,design,bench,mutants
+
+ci: ci-signoff ci-flow ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci
+
+ci-early: $(STAMPS)/$(CHECK_STAGE)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(CHECK_STAGE).def --out $(BUILD_DIR)/signoff/early
+
+-include model/model.mk
 
 FORCE:

@@ -2,7 +2,7 @@
 module dtlb
   import dtlb_pkg::*;
 #(
-  parameter int UTLB_ENTRIES = 16
+  parameter int UTLB_ENTRIES = 20
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,

@@ -168,19 +168,26 @@ module dtlb_maf
   logic        response_error;
   logic        response_clk;
 
-  assign wk_rsp_ready = rst_n;
+  logic        response_ready;
+
+  // Ready is a register, so the port's output budget sees no path from the reset.
+  always_ff @(posedge clk) begin
+    response_ready <= rst_n;
+  end
+
+  assign wk_rsp_ready = response_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= wk_rsp_valid;
+      response_valid <= wk_rsp_valid && response_ready;
     end
   end
 
   dtlb_clock_gate u_gate_response (
     .clk         (clk),
-    .enable      (wk_rsp_valid),
+    .enable      (wk_rsp_valid && response_ready),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );

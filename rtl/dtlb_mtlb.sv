@@ -363,6 +363,8 @@ module dtlb_mtlb
   logic         m1_lookup;
   logic         m1_fill;
   logic [3:0]   overwritten;
+  logic [3:0]   raw_hits;
+  logic [3:0]   first_raw_hit;
   logic [3:0]   parity_errors;
   logic [3:0]   hits;
   logic [3:0]   first_hit;
@@ -381,15 +383,19 @@ module dtlb_mtlb
   assign m1_fill = m1_valid & (m1_kind == KIND_FILL);
   assign overwritten = (m2_set == m1_set) ? m2_write_ways : '0;
 
+  assign raw_hits = way_match & ~overwritten;
+  assign first_raw_hit = lowest_way(raw_hits);
   assign parity_errors = parity_disable ? '0 : (way_parity_error & ~overwritten);
-  assign hits = way_match & ~parity_errors & ~overwritten;
+  assign hits = raw_hits & ~parity_errors;
   assign first_hit = lowest_way(hits);
   assign multiple = !multiple_disable & (hits != first_hit);
-  assign lookup_hit = (hits != '0) & !multiple;
+  assign lookup_hit = (hits != '0) & !multiple & ((raw_hits & parity_errors) == '0);
   assign error_ways = parity_errors | (multiple ? hits : '0);
 
   // WAY SELECT
-  assign way_select = (m1_kind == KIND_DIAG) ? (4'b0001 << m1_way) : first_hit;
+  // The select follows the compare alone, so the parity trees stay off the 128-bit data path.
+  // A matching way with bad parity turns the lookup into a miss, which makes the selected word unused.
+  assign way_select = (m1_kind == KIND_DIAG) ? (4'b0001 << m1_way) : first_raw_hit;
 
   always_comb begin
     selected = '0;
