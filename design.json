@@ -22,26 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dtlb_tb",
-    "files": ["tb/dtlb_ref_pkg.sv", "tb/dtlb_tb.sv"],
+    "files": [
+      "tb/dtlb_ref_pkg.sv",
+      "tb/dtlb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=new_pages",
+      "+test=fill_race",
+      "+test=walk_cache",
+      "+test=nested_walk",
+      "+test=maint_race",
+      "+test=maint_ops",
+      "+test=core_reset_walks",
+      "+test=reg_resets",
+      "+test=faults",
+      "+test=registers",
+      "+test=random"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dtlb_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dtlb_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Cavium BDK AP system-register definitions"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dtlb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Cavium BDK AP system-register definitions"
+    ]
+  }
 }

@@ -485,8 +485,10 @@ hold matching entries.
 
 After ``mt_done``, no request presented in a later cycle gets a
 translation that matches the operation and was cached, or was being
-walked, before the operation was accepted. Invalidation of more than the
-operation names can happen, but not less.
+walked, before the operation was accepted. Micro-TLB and main-TLB
+entries that the operation does not match are kept, so a request to such
+a page still hits after ``mt_done``. Only the walk cache loses more than
+the operation names, as given above.
 
 Walks that were in flight when the operation was accepted, or that start
 before its sweep ends, still answer the requests that already wait on
@@ -517,6 +519,13 @@ resource. "Free" means that either order can occur and both are correct.
    * - A lookup against a walk's fill of its own main-TLB set
      - In either order, the lookup gets the walk's translation without a
        second walk, and no set holds two copies of a page.
+   * - A lookup that read its set just before a walk's fill wrote it,
+       with a maintenance operation accepted in between
+     - The operation marks the finished walk no-fill, so the lookup cannot
+       merge into it and starts a second walk for the page. That walk is
+       no-fill too and answers only its own request, which was accepted
+       before ``mt_done``. Extra descriptor reads are seen, and no copy or
+       stale translation is left. The main-TLB pipeline model found this case.
    * - A micro-TLB compare in the cycle in which the same page is
        written into the micro-TLB
      - The compare sees the entries as they were before the write, so a
@@ -805,16 +814,18 @@ Tag     2:1       Level of the table descriptor, 0 to 2
 Tag     3         Stage 2
 Tag     4         Security state
 Tag     20:5      VMID
-Tag     36:21     ASID, 0 for stage 2
-Tag     63:37     VA (stage 1) or IPA (stage 2) bits [47:21], zero below the level's span
+Tag     47:21     VA (stage 1) or IPA (stage 2) bits [47:21], zero below the level's span
+Tag     63:48     ASID, 0 for stage 2
 Data    47:12     Next table address, an IPA at stage 1 and a PA at stage 2
 Data    62        Parity over the tag word
 Data    63        Parity over the data word
 ======  ========  ===============================================================
 
 For a walk context, XLATVTAG0 holds busy in bit 0, the VA[47:12] of its
-walk in bits [47:12] and the walker's state code in bits [51:49]. The
-state code is for debugging and its values are not part of the interface.
+walk in bits [47:12] and its state in bits [51:49]: 0 free, 1 walk-cache
+probe due, 2 descriptor read due, 3 probe or read in flight or its answer
+held, 4 result held and the fill not yet granted, 5 fill granted and the
+entry not yet freed.
 The other read-out registers read 0 for the walk cache and walk contexts.
 
 Diagnostic read
