@@ -47,7 +47,7 @@ set_output_delay {*}$core -max 445 $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 
 # CORE CLOCK: RESET AND TEST PORTS
-set core_inputs [get_ports {rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 555 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -64,13 +64,15 @@ set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # REGISTER CLOCK: RESET AND TEST PORTS
-set_input_delay {*}$register -max 555 [get_ports {reg_rst_n scan_in[7]}]
-set_input_delay {*}$register -min 0 [get_ports {reg_rst_n scan_in[7]}]
+set_input_delay {*}$register -max 555 [get_ports {scan_in[7]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register -max 500 [get_ports {scan_out[7]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[7]}]
 
 # RAW RESETS
-# rst_n and reg_rst_n only clear their reset synchronizers, asynchronously. The bound keeps the assertion within one core cycle of the pin.
+# rst_n and reg_rst_n only clear their reset synchronizers, asynchronously. They have no input delay, because counted
+# from the clock's mean arrival one would leave the 1 ns bound no room. The bound keeps the assertion within one core
+# cycle of the pin.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 
 # The raw resets are asynchronous to both clocks, so a hold check on them has no meaning.
