@@ -46,7 +46,7 @@ that covers the finding.
      - Each level has its own set index, and a walk probes one level per
        step, deepest first. Nested stage-2 walks probe the same way.
      - Bench run walk_cache, which counts descriptor reads of repeated
-       walks (1 at stage 1) and of an uncached nested walk (24)
+       walks (1 at stage 1) and of a nested walk with every probe forced to miss (24)
    * - R4
      - With stage 2 on, the stage-1 leaf's output address (an IPA) is
        used as the PA.

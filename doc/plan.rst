@@ -321,12 +321,18 @@ Registers and register port                    4,500
 Total                                          48,000
 =============================================  ==================
 
-Each micro-TLB entry moves the count by about 650 cells, so the accepted
-range of 12 to 20 entries spans about 45,400 to 50,600 cells. The first
-synthesis runs at 16 entries. ``UTLB_ENTRIES`` is then set to 16 plus the
-difference between 48,000 and the count, divided by 650 and rounded,
-kept within 12 to 20. It is set once, before the outline is frozen. The
-synthesized count for each run is in the run records under runs/.
+Each micro-TLB entry was estimated to move the count by about 650 cells,
+so the accepted range of 12 to 20 entries spans about 45,400 to 50,600
+cells. The rule was to set ``UTLB_ENTRIES`` to 16 plus the difference
+between 48,000 and the first count, divided by 650 and rounded, kept
+within 12 to 20.
+
+The first synthesis at 16 entries gave 38,099 cells, 9,900 under the plan,
+which puts the rule far above 20. We therefore set ``UTLB_ENTRIES`` to 20,
+the top of the accepted range, which synthesized to 41,150 cells (about
+760 cells an entry). The remaining gap to 48,000 is not filled, because
+no cell is added to reach a size. Scan, the clock tree and hold repair
+add about 7,000 cells in layout. The counts of each run are in runs/.
 
 The design is one flat level, so no flat timing across levels is needed
 and the IR-drop limit is not shared out.
@@ -338,5 +344,15 @@ The replay and maintenance ordering rules are model-checked in two small
 Murphi models, run by ``make model``. One covers the messages (lookup,
 miss, merge, descriptor read and response, fill, replay and
 invalidation), and one follows the main-TLB pipeline cycle by cycle while
-a sweep and a fill run. What the models find, and what their writer had
-to decide, will be added to this section.
+a sweep and a fill run. Both pass with one replay entry a port, two
+pages, two walk contexts and one main-TLB set of two ways. With two replay
+entries a port neither finished in 30 minutes, so that size is left out.
+They also leave out page sizes, faults, parity errors, stage 2 and resets.
+model/README.rst lists the broken variants that each property catches.
+
+The pipeline model showed one sequence that the specification now states.
+A lookup that read its set just before a fill wrote it, with a maintenance
+operation accepted in the fill's write cycle, cannot merge into the
+finished walk, which is now no-fill, and starts a second walk for the
+page. That walk is no-fill too and answers only its own request, so it
+costs descriptor reads and nothing else.
