@@ -325,6 +325,7 @@ module dtlb_tb;
   longint   l2_reads = 0;
   int       max_walks = 0;
   bit       l2_holding = 1'b0;
+  bit       l2_hold_responses = 1'b0;   // the L2 keeps every response back
   bit [47:0] l2_held_addr = 48'h0;
   bit [2:0] l2_held_id = 3'h0;
   logic     l2_held_ns = 1'b0;
@@ -732,7 +733,7 @@ module dtlb_tb;
     // response side
     wk_rsp_valid = 1'b0;
     wk_rsp_err = 1'b0;
-    if (in_reset || wk_rsp_ready !== 1'b1) begin
+    if (in_reset || wk_rsp_ready !== 1'b1 || l2_hold_responses) begin
       return;
     end
     foreach (l2_queue[index]) begin
@@ -1439,6 +1440,58 @@ module dtlb_tb;
     end
   endtask
 
+  // WALK CONTEXTS
+  task automatic diag_select(bit [1:0] structure, bit [1:0] way, bit [7:0] index);
+    bit [31:0] status;
+    int polls;
+    reg_write(REG_DIAGCTL, {16'h0, index, 4'h0, way, structure});
+    reg_write(REG_DIAGCTL | 8'h1, 32'h0);
+    polls = 0;
+    do begin
+      reg_read(REG_DIAGCTL | 8'h1, status);
+      polls++;
+    end while (!status[31] && polls < 20);
+    if (!status[31]) begin
+      fail("diagnostic read never done");
+    end
+  endtask
+
+  // The context index is the read identifier, so a context is busy exactly while the L2 holds a read with its
+  // identifier. Only valid while the L2 holds back every response, or with no read outstanding.
+  task automatic check_contexts(bit [47:0] walk_vas [$], string what);
+    bit [63:0] vtag;
+    bit        seen [$];
+    int        found;
+    int        busy;
+    foreach (walk_vas[walk]) begin
+      seen.push_back(1'b0);
+    end
+    busy = 0;
+    for (int index = 0; index < 8; index++) begin
+      diag_select(2'd3, 2'd0, 8'(index));
+      reg_read64(REG_XLATVTAG0, vtag);
+      if (l2_busy[index]) begin
+        found = -1;
+        foreach (walk_vas[walk]) begin
+          if (!seen[walk] && vtag[47:12] == walk_vas[walk][47:12]) begin
+            found = walk;
+          end
+        end
+        if (vtag[0] !== 1'b1 || vtag[51:49] !== 3'd3 || found < 0) begin
+          fail($sformatf("%s: walk context %0d with a read in flight reads %h", what, index, vtag));
+        end else begin
+          seen[found] = 1'b1;
+          busy++;
+        end
+      end else if (vtag[0] !== 1'b0 || vtag[51:49] !== 3'd0) begin
+        fail($sformatf("%s: free walk context %0d reads %h", what, index, vtag));
+      end
+    end
+    if (busy != walk_vas.size()) begin
+      fail($sformatf("%s: %0d walk contexts busy, expected %0d", what, busy, walk_vas.size()));
+    end
+  endtask
+
   // FIGURES AND VERDICT
   task automatic finish_run();
     wait_idle();
@@ -1979,6 +2032,64 @@ module dtlb_tb;
     finish_run();
   endtask
 
+  // ENTRIES THAT AN OPERATION KEEPS
+  // Each request must hold its own entry. With one micro-TLB entry for allocation the others are held by the
+  // main TLB alone, so a kept entry shows as an answer without a descriptor read instead of a micro-TLB hit.
+  task automatic kept_entries(bit [3:0] op, bit [63:0] operand, bit [15:0] vmid, bit ns, lookup_t held [$],
+                              bit main_only, string what);
+    maint_t operation;
+    xlat_t  entry;
+    longint reads;
+    bit     matched;
+    bit     lost;
+    bit [63:0] memctl;
+    memctl = reg_model[REG_MEMCTL];
+    if (main_only) begin
+      set_memctl(5'd0, memctl[41], memctl[46]);
+    end
+    invalidate_all();
+    foreach (held[index]) begin
+      solo(index % 2, held[index], reads);
+    end
+    foreach (held[index]) begin
+      solo(1 - index % 2, held[index], reads);
+      if (reads != 0 || (!main_only && last_replayed)) begin
+        fail($sformatf("%s: va %h not held before the operation", what, held[index].va));
+      end
+    end
+    operation = '0;
+    operation.op = op;
+    operation.operand = operand;
+    operation.vmid = vmid;
+    operation.ns = ns;
+    operation.all = tlbiall_set() || !(op inside {4'd1, 4'd2, 4'd3, 4'd4, 4'd8, 4'd9});
+    maint(op, operand, vmid, ns);
+
+    // kept entries first, so that no refill can displace one
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (held[index]) begin
+        entry = walk(mem, model_regs, held[index].va);
+        matched = maint_matches(operation, held[index], entry);
+        if (matched != pass[0]) begin
+          continue;
+        end
+        solo(index % 2, held[index], reads);
+        lost = (reads != 0) || (!main_only && last_replayed);
+        if (matched && (reads == 0 || !last_replayed)) begin
+          fail($sformatf("%s: va %h asid %h vmid %h ns %0d still held after op %0d", what, held[index].va,
+                         held[index].asid, held[index].vmid, held[index].ns, op));
+        end else if (!matched && lost) begin
+          fail($sformatf("%s: va %h asid %h vmid %h ns %0d lost by op %0d, %0d reads, replayed %0d", what,
+                         held[index].va, held[index].asid, held[index].vmid, held[index].ns, op, reads,
+                         last_replayed));
+        end
+      end
+    end
+    if (main_only) begin
+      set_memctl(memctl[6:2], memctl[41], memctl[46]);
+    end
+  endtask
+
   // MAINTENANCE DURING TRAFFIC
   task automatic test_maint_ops();
     bit [3:0]  ops [12] = '{4'd0, 4'd1, 4'd2, 4'd3, 4'd3, 4'd3, 4'd4, 4'd4, 4'd8, 4'd9, 4'd5, 4'd15};
@@ -1995,6 +2106,8 @@ module dtlb_tb;
     bit [1:0]  size;
     bit [63:0] operand;
     context_t  owner;
+    context_t  other;
+    lookup_t   held [$];
     int serial;
     longint reads;
     boot(1'b0);
@@ -2074,7 +2187,49 @@ module dtlb_tb;
         solo(kind % 2, make_request(target + 48'(kind) * 48'h18, owner, 2'(kind)), reads);
       end
       $display("op %0d done, %0d stale answers so far", ops[step], stale_answers);
+
+      // entries that the operation does not match, on the target page and elsewhere
+      other = (step % 2) ? c0 : c1;
+      held.delete();
+      held.push_back(make_request(target + 48'h200, owner, 2'b10));
+      if (!walk(mem, model_regs, target).is_global) begin
+        held.push_back(make_request(target + 48'h208, other, 2'b10));
+      end
+      held.push_back(make_request(target + 48'h210, c2, 2'b10));
+      held.push_back(make_request(target + 48'h218, c3, 2'b10));
+      held.push_back(make_request(small_va[31] + 48'h220, owner, 2'b10));
+      held.push_back(make_request(global_va[7] + 48'h228, other, 2'b10));
+      held.push_back(make_request(block_va[2] + 48'h2_5230, owner, 2'b10));
+      set_latency(2, 12);
+      for (int main_only = 0; main_only < 2; main_only++) begin
+        kept_entries(ops[step], operand, owner.vmid, owner.ns, held, main_only[0],
+                     $sformatf("op %0d step %0d, %s", ops[step], step, main_only ? "main TLB" : "micro-TLB"));
+      end
+      set_latency(10, 250, 80);
     end
+
+    // A refill of an entry that the operation does not match, timed against the operation's start, is kept in
+    // either order. The page is held by the main TLB alone, and its refill is the only micro-TLB write.
+    set_latency(2, 12);
+    set_memctl(5'd0, 1'b0, 1'b0);
+    for (int lead = 0; lead < 16; lead++) begin
+      target = small_va[24 + lead % 8];
+      invalidate_all();
+      solo(lead % 2, make_request(target, c1, 2'b10), reads);
+      solo_va(small_va[12], c0);
+      push(lead % 2, make_request(target + 48'h30, c1, 2'b10));
+      tick(lead % 8);
+      maint_start((lead < 8) ? 4'd2 : 4'd3, va_operand(target, c0.asid), c0.vmid, c0.ns, serial);
+      maint_wait(serial);
+      wait_idle();
+      solo(1 - lead % 2, make_request(target + 48'h38, c1, 2'b10), reads);
+      if (last_replayed || reads != 0) begin
+        fail($sformatf("refill %0d cycles before op %0d lost: %0d reads, replayed %0d", lead % 8,
+                       (lead < 8) ? 2 : 3, reads, last_replayed));
+      end
+    end
+    set_memctl(5'(utlb_entries - 1), 1'b0, 1'b0);
+    set_latency(10, 250, 80);
 
     // misses to different pages of one context queued behind a sweep
     for (int round = 0; round < 4; round++) begin
@@ -2125,7 +2280,10 @@ module dtlb_tb;
     bit [47:0] new_table;
     bit [47:0] new_slot;
     bit [63:0] desc;
+    bit [47:0] spare;
+    bit [47:0] walked [$];
     longint    start;
+    longint    reads;
     int serial;
     boot(1'b0);
     default_contexts();
@@ -2249,6 +2407,54 @@ module dtlb_tb;
       l2_latency_of.delete(new_slot[47:3]);
     end
     $display("request swept across the acceptance done, %0d stale answers so far", stale_answers);
+
+    // Walks in flight at the acceptance, or looked up before it, fill nothing even where the operation does
+    // not match them. With one micro-TLB entry for allocation, such a page must be walked again afterwards.
+    wait_idle();
+    set_memctl(5'd0, 1'b0, 1'b0);
+    invalidate_all();
+    set_latency(30, 60);
+    spare = fresh_page();
+    void'(map_page(spare, 2'd0));
+    walked.delete();
+    for (int index = 0; index < 8; index++) begin
+      walked.push_back(fresh_page());
+      void'(map_page(walked[index], 2'd0));
+    end
+    l2_hold_responses = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      push(index % 2, make_request(walked[index], c0, 2'b10));
+    end
+    start = cycle;
+    while ($countones(l2_busy) < 8) begin
+      tick();
+      if (cycle - start > 2000) begin
+        fail("eight walks never waited on the L2");
+        break;
+      end
+    end
+    maint(4'd1, 64'h0, c2.vmid, c2.ns);
+    l2_hold_responses = 1'b0;
+    wait_idle();
+    for (int lead = 2; lead < 10; lead++) begin
+      target = fresh_page();
+      void'(map_page(target, 2'd0));
+      walked.push_back(target);
+      wait_idle();
+      push(lead % 2, make_request(target, c0, 2'b10));
+      tick(lead);
+      maint_start(4'd1, 64'h0, c2.vmid, c2.ns, serial);
+      maint_wait(serial);
+      wait_idle();
+    end
+    solo_va(spare, c0);
+    foreach (walked[index]) begin
+      solo(index % 2, make_request(walked[index] + 48'h18, c0, 2'b10), reads);
+      if (reads == 0) begin
+        fail($sformatf("va %h filled by a walk that was in flight at an operation", walked[index]));
+      end
+    end
+    set_memctl(5'(utlb_entries - 1), 1'b0, 1'b0);
 
     set_latency(2, 30, 80);
     traffic(1500, 60);
@@ -2498,6 +2704,9 @@ module dtlb_tb;
     lookup_t filled [32];
     bit [47:0] va;
     bit [47:0] walks [3];
+    bit [47:0] held [$];
+    bit [47:0] none [$];
+    longint start;
     bit [63:0] vtag;
     bit [63:0] data0;
     bit [63:0] data1;
@@ -2582,30 +2791,36 @@ module dtlb_tb;
       check_invalid(2'd1, 2'd1, requests_made[index].va[19:12], "main-TLB way 1");
     end
 
-    // walk contexts with walks in flight
+    // walk contexts, free and waiting on descriptor reads that the L2 holds back
     set_latency(2, 4);
     for (int index = 0; index < 3; index++) begin
       walks[index] = fresh_page();
       void'(map_page(walks[index], 2'd0));
+      held.push_back(walks[index]);
     end
-    set_latency(4000, 4000);
+    wait_idle();
+    check_contexts(none, "idle walk contexts");
+    l2_hold_responses = 1'b1;
     for (int index = 0; index < 3; index++) begin
       push(0, make_request(walks[index], c0, 2'b10));
     end
-    tick(40);
-    busy = 0;
-    for (int index = 0; index < 8; index++) begin
-      diag_read(2'd3, 2'd0, 8'(index), vtag, data0, data1, wide);
-      if (vtag[0]) begin
-        busy++;
-        if (vtag[47:12] != walks[0][47:12] && vtag[47:12] != walks[1][47:12] && vtag[47:12] != walks[2][47:12]) begin
-          fail($sformatf("walk context %0d holds VA %h", index, {vtag[47:12], 12'h0}));
-        end
+    start = cycle;
+    while ($countones(l2_busy) < 3) begin
+      tick();
+      if (cycle - start > 2000) begin
+        fail("three walks never waited on the L2");
+        break;
       end
     end
-    if (busy != 3) begin
-      fail($sformatf("%0d walk contexts busy, expected 3", busy));
+    tick(20);
+    check_contexts(held, "walk contexts waiting on the L2");
+    for (int index = 0; index < 8; index += 7) begin
+      diag_read(2'd3, 2'd0, 8'(index), vtag, data0, data1, wide);
+      if (data0 !== 64'h0 || data1 !== 64'h0 || wide !== 64'h0) begin
+        fail($sformatf("walk context %0d: read-out %h %h %h, expected 0", index, data0, data1, wide));
+      end
     end
+    l2_hold_responses = 1'b0;
     set_latency(2, 30, 80);
     wait_idle();
 
@@ -2966,6 +3181,8 @@ module dtlb_tb;
     bit [47:0] slots [$];
     bit [47:0] vas [$];
     bit [3:0]  op;
+    bit [63:0] operand;
+    lookup_t   held [$];
     int        pick;
     int        serial;
     bit [31:0] word;
@@ -2998,10 +3215,24 @@ module dtlb_tb;
             remap_leaf(slots[pick], random_pa((pick < 40) ? 2'd0 : 2'd1));
           end
           op = 4'(below(16));
-          maint_start(op, (op inside {4'd8, 4'd9}) ? range_operand(vas[pick], contexts[round % 4].asid)
-                                                   : va_operand(vas[pick], contexts[round % 4].asid),
-                      contexts[round % 4].vmid, contexts[round % 4].ns, serial);
+          operand = (op inside {4'd8, 4'd9}) ? range_operand(vas[pick], contexts[round % 4].asid)
+                                             : va_operand(vas[pick], contexts[round % 4].asid);
+          maint_start(op, operand, contexts[round % 4].vmid, contexts[round % 4].ns, serial);
           maint_wait(serial);
+
+          // the same operation against five held pages, the operation's own among them
+          if (round % 4 == 3) begin
+            generate_percent[0] = 0;
+            generate_percent[1] = 0;
+            held.delete();
+            held.push_back(make_request(vas[pick] + 48'h100, contexts[below(4)], 2'b10));
+            for (int index = 1; index < 5; index++) begin
+              held.push_back(make_request(vas[(pick + 9 * index) % vas.size()] + 48'h100, contexts[below(4)], 2'b10));
+            end
+            set_latency(1, 8);
+            kept_entries(op, operand, contexts[round % 4].vmid, contexts[round % 4].ns, held, 1'(below(2)),
+                         $sformatf("random round %0d", round));
+          end
         end
         3: begin
           generate_percent[0] = 0;
