@@ -13,13 +13,23 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dtlb/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/dtlb/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dtlb/base
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+# The tree builder balances gated branches by itself, and spends skew on data paths unless -max_skew bounds it.
+FLOW_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+  -no_inverters -max_skew 20
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
-  SYNTH_NETLIST=$(abspath $(SYNTH_DIR))/dtlb.v DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  SYNTH_NETLIST=$(abspath $(SYNTH_DIR))/dtlb.v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  CTS_ARGS='$(FLOW_CTS_ARGS)'
 FLOW_IMPORT = mkdir -p $(FLOW_RESULTS) && cp $(SYNTH_DIR)/dtlb.v $(FLOW_RESULTS)/1_2_yosys.v && cp constraints/dtlb_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 flow_step = $(FLOW) do-$(1)
 flow_def = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=def_$(1) STAGE_DB=$(FLOW_RESULTS)/$(1).odb STAGE_DEF=$(FLOW_RESULTS)/$(1).def
 flow_netlist = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_$(1) STAGE_DB=$(FLOW_RESULTS)/$(1).odb STAGE_NETLIST=$(FLOW_RESULTS)/$(1).v
+flow_clock_report = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(1)_slow REPORT_STAGE=$(1) CORNERS=slow && \
+  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(1)_fast REPORT_STAGE=$(1) CORNERS=fast
+flow_eco = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+flow_final = $(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(FLOW) do-gds
+flow_views = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
+  VIEWS_DIR=$(abspath $(VIEWS_DIR))
 flow_checks = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/placement_checks.tcl RUN_LOG_NAME_STEM=checks_$(1)_$(2) CHECK_STAGE=$(1) CHECK_MODE=$(2)
 
 # Messages in the flow's logs that the placement checks must not miss.
