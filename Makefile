@@ -6,7 +6,7 @@ STAMPS = $(BUILD_DIR)/stamps
 
 include tools/flow.mk
 
-.PHONY: ci ci-signoff ci-early all synth floorplan global-place place ci-flow flow-checks check check-bad-input equivalence floorplan-settings FORCE
+.PHONY: ci ci-signoff ci-early all synth floorplan global-place place cts global-route route eco final views ci-flow flow-checks check check-bad-input equivalence floorplan-settings FORCE
 all: place
 
 # STAGE RUNNER
@@ -22,7 +22,7 @@ fi
 endef
 
 FLOW_SETTINGS = flow/config.mk flow/layer_rc.tcl tools/flow.mk constraints/dtlb_func.sdc
-PLAN_SETTINGS = $(FLOW_SETTINGS) flow/floorplan_settings.mk
+PLAN_SETTINGS = $(FLOW_SETTINGS) flow/floorplan_settings.mk flow/fastroute.tcl
 stage_db = $(FLOW_RESULTS)/$(1).odb
 
 # SYNTHESIS
@@ -74,8 +74,59 @@ $(STAMPS)/3_5_place_dp: $(STAMPS)/3_4_place_resized FORCE
 global-place: $(STAMPS)/3_3_place_gp
 place: $(STAMPS)/3_5_place_dp
 
+# CLOCK TREE
+CTS_SCRIPTS = flow/cts_detach_macros.tcl flow/cts_repair.tcl flow/clock_report.tcl
+
+$(STAMPS)/4_1_cts: $(STAMPS)/3_5_place_dp FORCE
+	$(call run_stage,4_1_cts,$(call stage_db,3_place) $(CTS_SCRIPTS) $(PLAN_SETTINGS),$(call flow_step,4_1_cts) && $(call flow_step,4_cts) && $(call flow_def,4_cts) && $(call flow_clock_report,4_cts),$(TOOL_VERSIONS))
+
+cts: $(STAMPS)/4_1_cts
+
+# ROUTING
+# Global routing is judged before detailed routing starts, by the overflow and the slack in reports/global_route.rpt.
+$(STAMPS)/5_1_grt: $(STAMPS)/4_1_cts FORCE
+	$(call run_stage,5_1_grt,$(call stage_db,4_cts) flow/global_route_report.tcl $(PLAN_SETTINGS),$(call flow_step,5_1_grt),$(TOOL_VERSIONS))
+
+$(STAMPS)/5_2_route: $(STAMPS)/5_1_grt FORCE
+	$(call run_stage,5_2_route,$(call stage_db,5_1_grt) $(PLAN_SETTINGS),$(call flow_step,5_2_route),$(TOOL_VERSIONS))
+
+$(STAMPS)/5_3_fillcell: $(STAMPS)/5_2_route FORCE
+	$(call run_stage,5_3_fillcell,$(call stage_db,5_2_route) $(PLAN_SETTINGS),$(call flow_step,5_3_fillcell) && $(call flow_step,5_route) && $(call flow_step,5_route.sdc),$(TOOL_VERSIONS))
+
+global-route: $(STAMPS)/5_1_grt
+route: $(STAMPS)/5_3_fillcell
+
+# ECO
+# Repairs the last setup and hold misses on the routed database, routes the change and fills again. It writes
+# 5_route.odb in place of the router's copy, and the final stage starts from it.
+$(STAMPS)/5_4_eco: $(STAMPS)/5_3_fillcell FORCE
+	$(call run_stage,5_4_eco,$(call stage_db,5_3_fillcell) flow/eco.tcl $(PLAN_SETTINGS),$(call flow_eco),$(TOOL_VERSIONS))
+
+eco: $(STAMPS)/5_4_eco
+
+# FINAL
+# The sign-off configuration reads the layout from FINAL_DIR.
+FINAL_DIR = $(BUILD_DIR)/flow/final
+
+$(STAMPS)/6_final: $(STAMPS)/5_4_eco FORCE
+	$(call run_stage,6_final,$(call stage_db,5_route) flow/gds_pins.py flow/clock_report.tcl $(PLAN_SETTINGS),$(call flow_final) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/6_final.gds && $(call flow_clock_report,6_final) && mkdir -p $(FINAL_DIR) && cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/dtlb.def && cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/dtlb.gds,$(TOOL_VERSIONS))
+
+final: $(STAMPS)/6_final
+
+# HAND-OFF VIEWS
+# Each corner's timing model and parasitics come from a session that has only that corner loaded.
+VIEWS_DIR = $(BUILD_DIR)/views
+
+views: $(STAMPS)/6_final
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	$(call flow_views,slow)
+	$(call flow_views,fast)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/dtlb.gds
+	ls -l $(VIEWS_DIR)
+
 STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+  4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_eco 6_final
 .PHONY: $(STAGES)
 $(STAGES): %: $(STAMPS)/%
 

@@ -47,11 +47,8 @@ set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # RAW RESETS
-# rst_n and reg_rst_n are held inactive by the tester during shift and reach the registers only through the synchronizer bypass. The bound is the functional one.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-
-# The raw resets are asynchronous to both clocks, so a hold check on them has no meaning.
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# With scan_mode high the reset synchronizers are bypassed, so rst_n and reg_rst_n reach the synchronous resets of every
+# register. The tester drives them like any other input, within the 4 ns input delay above, and they keep no 1 ns bound.
 
 # REGISTER PORT CROSSINGS
 # Chains never mix clocks, so only the functional crossings join the two clocks. They keep their functional bound.

@@ -38,3 +38,18 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, once the constraints are read again against the built tree, because the port
+# budgets count from its mean arrival. The macros are clocked MACRO_CLOCK_LEAD (ps) ahead of their launch registers.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_detach_macros.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/dtlb_func.sdc
+export MACRO_CLOCK_LEAD = 50
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_report.tcl

@@ -11,6 +11,9 @@ MTLB_MACRO = (16.72, 84.0)     # fakeram_256x128, pins on the long edge
 WALK_MACRO = (16.72, 21.6)     # fakeram7_128x64
 MTLB_COUNT = 4
 WALK_COUNT = 4
+M4_TRACK_OFFSET = 0.012
+M4_TRACK_PITCH = 0.048
+WALK_PIN_OFFSET = 0.06        # center of the lowest signal pin above the origin, R0 and MY
 
 
 def snap(value, step):
@@ -44,7 +47,10 @@ def derive(cell_area, utilization, aspect, west_share, mtlb_channel, walk_channe
     # Each way's tag macro faces its data macro across a channel.
     walk_pair = 2 * WALK_MACRO[0] + walk_channel
     walk_x = round(core_x1 - 2 * walk_pair, 4)
-    walk_y = round(core_y1 - WALK_MACRO[1], 4)
+    # The row sits a few nanometers below the core edge, so that the M4 pins lie on M4 tracks and the router
+    # finds access to them.
+    walk_pin = core_y1 - WALK_MACRO[1] + WALK_PIN_OFFSET - M4_TRACK_OFFSET
+    walk_y = round(math.floor(walk_pin / M4_TRACK_PITCH + 1e-6) * M4_TRACK_PITCH - WALK_PIN_OFFSET + M4_TRACK_OFFSET, 4)
     walk = []
     for way in range(2):
         x = walk_x + way * walk_pair

@@ -159,7 +159,8 @@ def main():
     for (kind, way), (name, box) in macros.items():
         if kind == "mtlb" and box[1] != core[1]:
             failures.append(f"macro {name} is not flush with the south core edge")
-        if kind in ("tag", "data") and box[3] != core[3]:
+        # The walk-cache row may sit less than one M4 track pitch below the edge, which puts its pins on tracks.
+        if kind in ("tag", "data") and not 0 <= core[3] - box[3] < um(0.048):
             failures.append(f"macro {name} is not flush with the north core edge")
 
     # KEEP-OUTS

@@ -1,0 +1,42 @@
+set view_corner $::env(CORNERS)
+set views $::env(VIEWS_DIR)
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+unset -nocomplain ::env(FLOW_SCAN_ENABLE_FREE)
+
+# CONSTRAINTS FOR THE TIMING MODEL
+# The model would count the input ports' driving cell into every arc, so it is written from a copy of the
+# constraints without set_driving_cell.
+set source [open $::env(FUNCTIONAL_SDC)]
+set lines [split [read $source] "\n"]
+close $source
+set model_sdc $::env(OBJECTS_DIR)/model_$view_corner.sdc
+set copy [open $model_sdc w]
+puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+close $copy
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The kit has one set of extraction rules, so both corners' files come from it.
+define_process_corner -ext_model_index 0 $view_corner
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/dtlb_$view_corner.spef
+read_spef $views/dtlb_$view_corner.spef
+
+# TIMING MODEL
+write_timing_model -library_name dtlb_$view_corner $views/dtlb_$view_corner.lib
+report_worst_slack -max
+report_worst_slack -min
+
+# LAYOUT VIEWS AND CONSTRAINTS
+# These do not depend on the corner and are written once, from the slow session.
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/dtlb.lef
+  write_verilog -remove_cells [find_physical_only_masters] $views/dtlb.v
+  read_sdc $::env(FUNCTIONAL_SDC)
+  write_sdc -no_timestamp $views/dtlb.sdc
+}
