@@ -171,10 +171,11 @@ floorplan-settings:
 	python3 flow/floorplan.py --cell-area $(CELL_AREA) -o flow/floorplan_settings.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources and the bench, the flow through global placement with its checks, and the early sign-off
+# Sign-off of the sources, the bench, its coverage and mutants, the flow through global placement with its checks, and the early sign-off
 # of the placed layout's constraints and taps.
 SIGNOFF_CONFIG = signoff/dtlb.toml
-CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_THREADS ?= 4
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-signoff ci-flow ci-early
 
@@ -185,5 +186,25 @@ ci-early: $(STAMPS)/$(CHECK_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(CHECK_STAGE).def --out $(BUILD_DIR)/signoff/early
 
 -include model/model.mk
+include scripts/checks.mk
+
+# PICTURE
+# doc/layout.png is generated from the final layout by this target and committed with it.
+layout_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+.PHONY: picture
+picture: $(STAMPS)/6_final
+	$(call layout_picture,$(FINAL_DIR)/dtlb.def,doc/layout.png,640)
+
+# SIGN-OFF
+# Rebuilds the layout to GDS and the views from this checkout, then runs the sign-off command and the own checks.
+# The own checks run even when the sign-off fails, so that every miss is seen; the target fails if either did.
+.PHONY: signoff
+signoff: views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > $(BUILD_DIR)/signoff.log 2>&1; echo $$? > $(BUILD_DIR)/signoff.status
+	tail -n 60 $(BUILD_DIR)/signoff.log
+	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+	test "$$(cat $(BUILD_DIR)/signoff.status)" = 0 && test $$checks = 0
 
 FORCE:

@@ -50,6 +50,10 @@ set_output_delay {*}$register -min 0 $register_outputs
 # With scan_mode high the reset synchronizers are bypassed, so rst_n and reg_rst_n reach the synchronous resets of every
 # register. The tester drives them like any other input, within the 4 ns input delay above, and they keep no 1 ns bound.
 
+# The synchronizers' own flops are bypassed while scan_mode is high, so when they leave reset has no effect in shift.
+# Their removal checks against the pins are therefore not timed in this mode.
+set_false_path -hold -to [get_pins -hierarchical {u_core_reset_sync.stage*/RESETN u_reg_reset_sync.stage*/RESETN}]
+
 # REGISTER PORT CROSSINGS
 # Chains never mix clocks, so only the functional crossings join the two clocks. They keep their functional bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -154,22 +154,25 @@ Outline
 ~~~~~~~
 
 The outline follows from 50% utilization of the base netlist, counting
-cells and macros over the core.
+cells and macros over the core, as the sign-off command counts them
+(placement areas from the LEF views). It was first sized from an
+estimate and was derived again at RTL freeze from the synthesized base
+netlist.
 
 * Macros: 4 x 16.72 x 84.0 + 4 x 16.72 x 21.6 = 5,618 + 1,445, or
   7,063 um2.
-* Cells: about 48,000 at about 0.125 um2 each, or 6,000 um2.
-* Core: (6,000 + 7,063) / 0.5 = 26,125 um2.
-* At 1.6:1 the core is 127.71 um high (rounded to the 0.27 um row) and
-  204.55 um wide. A margin of 1.08 um on each side gives a die of
-  206.71 x 129.87 um.
+* Cells: the base netlist at RTL freeze has 41,943 cells of 6,389 um2
+  (run freeze-1). The first outline took an estimate of 6,000 um2.
+* Core: (6,389 + 7,063) / 0.5 = 26,903 um2.
+* At 1.6:1 the core is 129.60 um high (rounded to the 0.27 um row) and
+  207.58 um wide, an aspect ratio of 1.60. A margin of 1.08 um on each
+  side gives a die of 209.74 x 131.76 um.
 
-The free area beside the macros is 19,061 um2, so the cells fill about
-31% of it before the clock tree and repair buffers, and the 8% of logic
-of the final RTL drop fits. At RTL freeze the outline is derived again in
-the same way from the synthesized cell area of the base netlist. The
-measured cell area and the frozen outline are in the run records under
-runs/.
+The free area beside the macros is 19,840 um2, so the base netlist's
+cells fill 32% of it. Scan, the clock tree and hold repair bring the
+layout to 58% of the core with taps (run freeze-1), and the 8% of logic
+of the final RTL drop fits in what is left. This outline, the pin
+positions and the macro placement are frozen for the final revision.
 
 Placement
 ~~~~~~~~~
@@ -195,17 +198,20 @@ lower-left corners in the die, in um.
 ===================  ========  ========  ===========  ==============
 Macro                x         y         Orientation  Pins face
 ===================  ========  ========  ===========  ==============
-Main-TLB way 0       46.06     1.08      R180         East, channel A
-Main-TLB way 1       82.78     1.08      MX           West, channel A
-Main-TLB way 2       99.50     1.08      R180         East, channel B
-Main-TLB way 3       136.22    1.08      MX           West, channel B
-Walk-cache tag 0     118.75    107.19    MY           East
-Walk-cache data 0    145.47    107.19    R0           West
-Walk-cache tag 1     162.19    107.19    MY           East
-Walk-cache data 1    188.91    107.19    R0           West
+Main-TLB way 0       46.764    1.08      R180         East, channel A
+Main-TLB way 1       83.484    1.08      MX           West, channel A
+Main-TLB way 2       100.204   1.08      R180         East, channel B
+Main-TLB way 3       136.924   1.08      MX           West, channel B
+Walk-cache tag 0     121.776   109.056   MY           East
+Walk-cache data 0    148.496   109.056   R0           West
+Walk-cache tag 1     165.216   109.056   MY           East
+Walk-cache data 1    191.936   109.056   R0           West
 ===================  ========  ========  ===========  ==============
 
-* The four main-TLB macros stand in a row on the south edge, starting 45
+The walk-cache row sits 6 nm below the core's north edge, so that the
+macros' M4 pins lie on the M4 tracks.
+
+* The four main-TLB macros stand in a row on the south edge, starting 46
   um from the west core edge, in two facing pairs with ways 1 and 2 back
   to back. R180 and MX put the read-data pins at the north end of each
   macro, next to the way-select row, and the address and write-data pins
@@ -232,8 +238,12 @@ Walk-cache data 1    188.91    107.19    R0           West
 * Macros stand flush with the core edge. Soft blockages keep the placer
   out of the channel mouths, where the read buses leave the channels.
 * Signals route on M2 to M7. The power grid uses M1 and M2 follow-pin
-  rails and M8 and M9 straps joined by via stacks, and the macros' M4
-  supply pins are joined to the M9 straps that cross them.
+  rails, M8 straps of 0.144 um in the gap between two rails (2.16 um
+  pitch, the supplies 1.08 um apart) and M9 straps of 1.6 um at a 12 um
+  pitch, joined by via stacks of four cut columns. Wider M8 straps would
+  cover rails of both supplies, and full-width stacks closed a quarter of
+  the vertical tracks (run record route-grid). The macros' M4 supply pins
+  are joined to the M9 straps that cross them.
 
 Pins
 ~~~~

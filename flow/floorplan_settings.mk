@@ -1,18 +1,18 @@
-# Written by flow/floorplan.py --cell-area 6000 --utilization 0.5 --aspect 1.6; utilization 0.500 over a core of 204.552 x 127.710 um
-export DIE_AREA = 0 0 206.712 129.87
-export CORE_AREA = 1.08 1.08 205.632 128.79
+# Written by flow/floorplan.py --cell-area 6388.7 --utilization 0.5 --aspect 1.6; utilization 0.500 over a core of 207.576 x 129.600 um
+export DIE_AREA = 0 0 209.736 131.76
+export CORE_AREA = 1.08 1.08 208.656 130.68
 export PLAN_UTILIZATION = 0.5
-export PLAN_CELL_AREA = 6000
+export PLAN_CELL_AREA = 6388.7
 export PLAN_HALO = 2
 export PLAN_MTLB_CHANNEL = 20
 export PLAN_WALK_CHANNEL = 10
-export PLAN_MTLB_EAST = 152.942
-export PLAN_WALK_WEST = 118.752
-export PLAN_MTLB_WAY0 = 46.062 1.08 R180
-export PLAN_MTLB_WAY1 = 82.782 1.08 MX
-export PLAN_MTLB_WAY2 = 99.502 1.08 R180
-export PLAN_MTLB_WAY3 = 136.222 1.08 MX
-export PLAN_WALK_TAG0 = 118.752 107.184 MY
-export PLAN_WALK_DATA0 = 145.472 107.184 R0
-export PLAN_WALK_TAG1 = 162.192 107.184 MY
-export PLAN_WALK_DATA1 = 188.912 107.184 R0
+export PLAN_MTLB_EAST = 153.644
+export PLAN_WALK_WEST = 121.776
+export PLAN_MTLB_WAY0 = 46.764 1.08 R180
+export PLAN_MTLB_WAY1 = 83.484 1.08 MX
+export PLAN_MTLB_WAY2 = 100.204 1.08 R180
+export PLAN_MTLB_WAY3 = 136.924 1.08 MX
+export PLAN_WALK_TAG0 = 121.776 109.056 MY
+export PLAN_WALK_DATA0 = 148.496 109.056 R0
+export PLAN_WALK_TAG1 = 165.216 109.056 MY
+export PLAN_WALK_DATA1 = 191.936 109.056 R0

@@ -50,10 +50,23 @@ foreach query $empty_queries {
 }
 
 # UNCONSTRAINED ENDPOINTS AND OTHER GAPS
-check_setup -verbose > $reports/check_setup.rpt
+check_setup -verbose -no_clock -multiple_clock -no_output_delay -unconstrained_endpoints -loops -generated_clocks > $reports/check_setup.rpt
 if {[file size $reports/check_setup.rpt] > 0} {
   lappend failures "check_setup found gaps, see $reports/check_setup.rpt"
 }
+
+# The raw resets are asynchronous inputs. In functional mode their only constraint is the 1 ns bound, so they alone may
+# lack an input delay there.
+set asynchronous_inputs [expr {$mode eq "func" ? {rst_n reg_rst_n} : {}}]
+check_setup -verbose -no_input_delay > $reports/check_input_delay.rpt
+set report [open $reports/check_input_delay.rpt]
+foreach line [split [read $report] "\n"] {
+  set port [string trim $line]
+  if {[string match "  *" $line] && $port ni $asynchronous_inputs} {
+    lappend failures "input $port has no input delay"
+  }
+}
+close $report
 
 # TIMING AT GLOBAL PLACEMENT
 estimate_parasitics -placement

@@ -3,17 +3,17 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN dtlb ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 206712 129870 ) ;
-ROW ROW_0 asap7sc7p5t 1080 95040 N DO 3788 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 209736 131760 ) ;
+ROW ROW_0 asap7sc7p5t 1080 95040 N DO 3844 BY 1 STEP 54 0 ;
 COMPONENTS 16 ;
-    - u_mtlb.g_way\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 46062 1080 ) S ;
-    - u_mtlb.g_way\[1\].u_sram.u_macro fakeram_256x128 + FIXED ( 82782 1080 ) S ;
-    - u_mtlb.g_way\[2\].u_sram.u_macro fakeram_256x128 + FIXED ( 99502 1080 ) S ;
-    - u_mtlb.g_way\[3\].u_sram.u_macro fakeram_256x128 + FIXED ( 136222 1080 ) FS ;
-    - u_walk_cache.g_way\[0\].u_tag.u_macro fakeram7_128x64 + FIXED ( 118752 107190 ) FN ;
-    - u_walk_cache.g_way\[1\].u_tag.u_macro fakeram7_128x64 + FIXED ( 162192 107190 ) FN ;
-    - u_walk_cache.g_way\[0\].u_data.u_macro fakeram7_128x64 + FIXED ( 145472 107190 ) N ;
-    - u_walk_cache.g_way\[1\].u_data.u_macro fakeram7_128x64 + FIXED ( 188912 107190 ) N ;
+    - u_mtlb.g_way\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 46764 1080 ) S ;
+    - u_mtlb.g_way\[1\].u_sram.u_macro fakeram_256x128 + FIXED ( 83484 1080 ) S ;
+    - u_mtlb.g_way\[2\].u_sram.u_macro fakeram_256x128 + FIXED ( 100204 1080 ) S ;
+    - u_mtlb.g_way\[3\].u_sram.u_macro fakeram_256x128 + FIXED ( 136924 1080 ) FS ;
+    - u_walk_cache.g_way\[0\].u_tag.u_macro fakeram7_128x64 + FIXED ( 121776 109056 ) FN ;
+    - u_walk_cache.g_way\[1\].u_tag.u_macro fakeram7_128x64 + FIXED ( 165216 109056 ) FN ;
+    - u_walk_cache.g_way\[0\].u_data.u_macro fakeram7_128x64 + FIXED ( 148496 109056 ) N ;
+    - u_walk_cache.g_way\[1\].u_data.u_macro fakeram7_128x64 + FIXED ( 191936 109056 ) N ;
     - chain0_q SDFHx1_ASAP7_75t_L + PLACED ( 3080 95040 ) N ;
     - chain1_q SDFHx1_ASAP7_75t_L + PLACED ( 13080 95040 ) N ;
     - chain2_q SDFHx1_ASAP7_75t_L + PLACED ( 23080 95040 ) N ;
@@ -27,7 +27,7 @@ PINS 20 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 4080 129870 ) N ;
+        + FIXED ( 4080 131760 ) N ;
     - reg_clk + NET reg_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -39,7 +39,7 @@ PINS 20 ;
     - rs0_valid + NET rs0_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 206712 60000 ) N ;
+        + FIXED ( 209736 60000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
@@ -47,7 +47,7 @@ PINS 20 ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 206712 3000 ) N ;
+        + FIXED ( 209736 3000 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
@@ -55,7 +55,7 @@ PINS 20 ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 206712 4000 ) N ;
+        + FIXED ( 209736 4000 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
@@ -63,7 +63,7 @@ PINS 20 ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 206712 5000 ) N ;
+        + FIXED ( 209736 5000 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
@@ -71,7 +71,7 @@ PINS 20 ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 206712 6000 ) N ;
+        + FIXED ( 209736 6000 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
@@ -79,7 +79,7 @@ PINS 20 ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 206712 7000 ) N ;
+        + FIXED ( 209736 7000 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
@@ -87,7 +87,7 @@ PINS 20 ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 206712 8000 ) N ;
+        + FIXED ( 209736 8000 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
@@ -95,7 +95,7 @@ PINS 20 ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 206712 9000 ) N ;
+        + FIXED ( 209736 9000 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )

@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is one run of the flow at the commit named. Runs marked "before 6efe693" ran on working copies of the flow
+scripts that 6efe693 committed. Slacks are in picoseconds at the slow
+corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the clock uncertainty. Before the clock
+tree the clocks are ideal, so hold figures there are not meaningful. Cells and cell area are those of synthesis
+(Liberty areas, without the macros' 7,063 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Utilization
+   * - synth-16
+     - 3f796b1
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 38,099
+     - n/a
+     - n/a
+   * - place-1
+     - 3f796b1 (20 entries)
+     - detailed placement
+     - -89.1
+     - -4,376
+     - n/a
+     - n/a
+     - n/a
+     - 41,150
+     - 6,115
+     - 56.0%
+   * - place-2
+     - 81719c5
+     - detailed placement
+     - +3.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 42,061
+     - 6,207
+     - 56.3%
+   * - route-D
+     - before 6efe693
+     - global route
+     - +15.6
+     - n/a
+     - +10.0
+     - 1,102
+     - n/a
+     - n/a
+     - n/a
+     - 60%
+   * - route-G
+     - before 6efe693
+     - routed, ECO, final
+     - +31.5
+     - 0
+     - +8.2
+     - 154
+     - 0
+     - n/a
+     - n/a
+     - 60%
+   * - route-H
+     - 6efe693
+     - routed, ECO, final, views
+     - +90.3
+     - 0
+     - +8.7
+     - 142
+     - 0
+     - n/a
+     - n/a
+     - 60%
+   * - freeze-1
+     - FREEZE_COMMIT
+     - routed, ECO, final, views
+     - +84.4
+     - 0
+     - +9.1
+     - 161
+     - 0
+     - 41,943 (57,770 routed)
+     - 6,206
+     - 58.2%
+
+The route runs' overflow is that of the first global route pass. It is local to the north-west corner of main-TLB way 1,
+where the read-data pins meet channel A, and it routed with no violation each time. Setup and hold of the route runs are
+the flow's own single-corner reports with extracted parasitics (setup at SS, hold at FF).
+
+Records
+-------
+
+- `place-parity <place-parity.rst>`_: the main-TLB way select against the parity trees.
+- `route-grid <route-grid.rst>`_: via stacks, congestion and the walk-cache macros' pin grid.
+- `cts-macros <cts-macros.rst>`_: clocking the macros ahead of their registers, and the hold buffers.
+- `raw-resets <raw-resets.rst>`_: the reset pins' constraints in both modes.
+- `freeze <freeze.rst>`_: RTL freeze, the outline, and the first sign-off run.
