@@ -100,8 +100,9 @@ that covers the finding.
      - The macros' clock pins are clocked about 50 ps before their input
        registers, which meets most of the hold and gives the read path
        50 ps.
-     - The hold report at the fast corner and the count of hold buffers
-       on macro inputs, in runs/
+     - The clock report of each layout run (macro lead and hold, hold
+       buffers on macro inputs), in the run record cts-macros: no hold
+       buffer on a macro input in run freeze-2
    * - R9
      - In the kit's orientation the read-data pins lie at the south end
        of each main-TLB macro, so 512 bits run 47 to 84 um up the
@@ -109,8 +110,9 @@ that covers the finding.
      - Minor
      - Ways 0 and 2 are R180 and ways 1 and 3 are MX, which puts the
        read-data pins at the north end.
-     - The floorplan check of macro orientation, and the routed read
-       path's slack in runs/
+     - The floorplan check of macro orientation (``make check``), and the
+       routed read path's slack in the run record freeze: the read path is
+       not among the worst paths of run freeze-2
    * - R10
      - Throughput goals of 1.98 and 0.99 pass a design that loses one
        slot in a hundred.
@@ -126,4 +128,5 @@ that covers the finding.
        estimate because synthesis settings alone move the count by half.
        The planned size is met by the choice of ``UTLB_ENTRIES`` after the
        first synthesis, and the count is reported against 48,000.
-     - The synthesis cell count of each run, in runs/
+     - The synthesis cell count of each run, in runs/ (41,943 at RTL
+       freeze, with 20 micro-TLB entries)

@@ -88,9 +88,9 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - n/a
      - 60%
    * - freeze-1
-     - FREEZE_COMMIT
-     - routed, ECO, final, views
-     - +84.4
+     - 24bd3c2, earlier chain order
+     - routed, ECO, final, views, sign-off
+     - +98.1
      - 0
      - +9.1
      - 161
@@ -98,10 +98,22 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 41,943 (57,770 routed)
      - 6,206
      - 58.2%
+   * - freeze-2
+     - 24bd3c2
+     - routed, ECO, final, views, sign-off
+     - +86.3
+     - 0
+     - +10.0
+     - 109
+     - 0
+     - 41,943 (50,698 routed)
+     - 6,206
+     - 56.1%
 
 The route runs' overflow is that of the first global route pass. It is local to the north-west corner of main-TLB way 1,
 where the read-data pins meet channel A, and it routed with no violation each time. Setup and hold of the route runs are
-the flow's own single-corner reports with extracted parasitics (setup at SS, hold at FF).
+the flow's own single-corner reports with extracted parasitics (setup at SS, hold at FF). Those of the freeze runs are
+the sign-off command's. runs/signoff.csv holds the figures of run freeze-2, written by the sign-off command.
 
 Records
 -------
@@ -110,4 +122,5 @@ Records
 - `route-grid <route-grid.rst>`_: via stacks, congestion and the walk-cache macros' pin grid.
 - `cts-macros <cts-macros.rst>`_: clocking the macros ahead of their registers, and the hold buffers.
 - `raw-resets <raw-resets.rst>`_: the reset pins' constraints in both modes.
-- `freeze <freeze.rst>`_: RTL freeze, the outline, and the first sign-off run.
+- `freeze <freeze.rst>`_: RTL freeze, the outline, and the sign-off runs.
+- `mutants <mutants.rst>`_: the mutants that the bench first missed, and the survivors left.

@@ -22,9 +22,9 @@ at FF, with no hold buffer on any macro input.
 
 (run freeze-1, slow corner, ps)
 
-Most hold buffers sit elsewhere. About 5,400 scan-in pins are behind one, because a register behind a clock gate
-feeds the scan input of one on another branch, about 30 ps apart at FF. Chains are stitched by location before the tree
-exists. Setup repair after the tree runs with ``scan_en`` held low, as sign-off times the functional mode, and hold
+Until run freeze-2, most hold buffers sat elsewhere. About 5,400 scan-in pins were behind one, because a register behind a clock gate
+feeds the scan input of one on another branch, about 30 ps apart at FF. Run freeze-2 keeps the flops of one clock net
+together in the chains, which removed most of them (run record freeze). Setup repair after the tree runs with ``scan_en`` held low, as sign-off times the functional mode, and hold
 repair with it free, so that shift paths are repaired too.
 
 =========  ===================  ================  ==================  ================
@@ -34,6 +34,7 @@ route-B    7,578                not run           not run             486
 route-D    7,268                1,808             not run             123
 route-H    5,964                1,136             1,600               9
 freeze-1   6,051                1,368             1,601               0
+freeze-2   1,014                883               53                  0
 =========  ===================  ================  ==================  ================
 
 The ECO repairs hold to a 5 ps margin in a session with both corners, where the worst hold read +1.5 ps against

@@ -1,0 +1,19 @@
+name,figure,value
+dtlb,bench_mtlb_hit_latency,7
+dtlb,bench_mtlb_lookups_per_cycle,1
+dtlb,bench_utlb_hit_latency,3
+dtlb,bench_utlb_xlat_per_cycle,2
+dtlb,bench_walks_in_flight,8
+dtlb,cell_area_um2,7907.57
+dtlb,core_area_um2,26901.8
+dtlb,die_area_um2,27634.8
+dtlb,excepted_endpoints,316
+dtlb,exceptions,15
+dtlb,hold_slack_ns,0.009996
+dtlb,max_delays_ns,1
+dtlb,period_ns,1.111
+dtlb,power_mw,52.7775
+dtlb,setup_slack_ns,0.086278
+dtlb,synth_cells,41935
+dtlb,timed_endpoints,39142
+dtlb,wire_length_um,617191
