@@ -32,7 +32,7 @@ the macros' power rest on their typical-only timing view with a 10% derate, so t
 | Main-TLB lookups per cycle | 1 | 1.0 | bench run workload |
 | Walks in flight | 8 | 8 | bench run workload |
 | Cells | about 48,000 (ceiling 96,000) | 41,935 synthesized with 20 micro-TLB entries (the top of 12 to 20), 50,698 routed | sign-off size, placement |
-| DRC, LVS | clean | 0 markers beyond a stock block's classes; LVS clean with the macros as black boxes | sign-off drc, lvs |
+| DRC, LVS | clean | DRC: no marker outside the 17 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | sign-off drc, lvs |
 | Coverage | 90% of lines and branches | 99.7% of lines, 96.7% of branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | sign-off mutants |
 | Power | reported | 52.8 mW on the workload run, 48.6 mW of it in the macros | sign-off power |
