@@ -40,7 +40,9 @@ the macros' power rest on their typical-only timing view with a 10% derate, so t
 ## Status
 
 The base revision is signed off: the whole sign-off run on the routed layout of commit 24bd3c2 gave SIGNOFF PASS
-(run freeze-2), and the own checks passed on the same layout (scan shift through all eight chains, four-state reset
+(run freeze-2), and `make signoff` on a clean clone of commit 74b6009 rebuilt the same layout to GDS and gave SIGNOFF
+PASS again, with the record check within its 2% (46 minutes at 8 threads for the sign-off). The own checks passed on
+the same layout (scan shift through all eight chains, four-state reset
 simulation, outline, utilization, SLVT share and skew at the port registers). The RTL is frozen at that commit, and the
 outline, pins and macro placement are frozen with it for the final revision.
 
