@@ -43,8 +43,8 @@ Power, workload            53.0 mW         52.8 mW
 Run freeze-2 is the routed layout of commit 24bd3c2, and the whole sign-off gave SIGNOFF PASS on it (28 checks passed,
 the rest not applicable). The own checks (scan shift, four-state reset and targets) passed on the same layout.
 
-``make signoff`` on a clean clone of commit 74b6009 rebuilt the layout from the RTL, with the same views byte for byte
-in size, and the sign-off gave SIGNOFF PASS with 29 checks (the record check too) and the own checks passed. It took 46
+``make signoff`` on a clean clone of commit 74b6009 rebuilt the layout from the RTL, with views of the same sizes as
+run freeze-2's, and the sign-off gave SIGNOFF PASS with 29 checks (the record check too) and the own checks passed. It took 46
 minutes, 5 of them for synthesis to views.
 
 Setup, hold, IR drop and power are the sign-off command's figures. Paths through the macros, and the macros' power,
