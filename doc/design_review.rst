@@ -130,3 +130,79 @@ that covers the finding.
        first synthesis, and the count is reported against 48,000.
      - The synthesis cell count of each run, in runs/ (41,943 at RTL
        freeze, with 20 micro-TLB entries)
+
+Second review
+-------------
+
+After the base revision was signed off, a second reading of the plan
+against the requirements gave the cases below, again each with a
+failing case. All six held against the plan. Each got a directed bench
+run, which was run on the base revision's RTL first. The fixes are in
+the final revision, because the base revision's RTL, outline and pins
+were frozen by then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - With T0SZ and T1SZ at 16, both table base registers cover
+       addresses with either value of VA[47], so choosing the table by
+       VA[47] walks the kernel's tables for a high user address, and a
+       global kernel entry can hit for it. The ports carry VA[47:0] only.
+     - Major
+     - The pins were frozen, so no range select was added. The block
+       serves two 47-bit halves (T0SZ and T1SZ at 17), where VA[47] is
+       the range select of a canonical address, and indexes level 0 by
+       VA[46:39]. A full 48-bit half stays out of reach of these pins and
+       is listed as open.
+     - Bench run va_range
+   * - S2
+     - A walk-cache tag without the security state, and with the ASID
+       dropped for "global" table entries, lets a secure walk or another
+       ASID use a cached table pointer of a different context.
+     - Major
+     - The tags already held the security state, and the ASID of every
+       stage-1 entry, so no change was needed.
+     - Bench run walk_cache_context, which passes on both revisions
+   * - S3
+     - A stage-1 2 MB block mapped by stage 2 in 4 KB pages gives several
+       4 KB entries. An invalidation by VA of one of them leaves the
+       others, which still carry the old stage-1 block.
+     - Major
+     - Entries hold the stage-1 leaf size, and maintenance by VA and by
+       range matches over it. Lookups still match by the entry size.
+     - Bench run stage1_block_inval
+   * - S4
+     - ``mt_done`` pulses once the sweep ends, while a no-fill walk that
+       waits on a slow descriptor read can still answer its request with
+       the old translation.
+     - Blocker
+     - ``mt_done`` also waits for every no-fill walk to end and for every
+       lookup accepted before the sweep ended to get its final answer.
+     - Bench run done_after_walks
+   * - S5
+     - A TTBR0 write for a new context takes effect while a miss of the
+       old context waits, so its walk reads the new context's tables and
+       fills the result under the old ASID.
+     - Blocker
+     - A write of a translation register is held with both ports
+       stalled until every accepted lookup and walk has finished, then
+       takes effect and is acknowledged.
+     - Bench run regime_write
+   * - S6
+     - A walk that starts from a cached level-2 table pointer never sees
+       the APTable of the levels above it, so a page below a read-only
+       table becomes writable once the walk cache is warm.
+     - Blocker
+     - APTable is combined down the walk, stored with each stage-1
+       walk-cache entry and restored on a hit. The base revision ignored
+       APTable on every walk, which the fix also ends. NSTable stays
+       ignored, like the descriptors' NS bit, because the result ports
+       carry no security state for the PA. That part is listed as open.
+     - Bench run table_permissions

@@ -51,12 +51,12 @@ The sequencer presents one operation at a time and holds ``mt_valid`` and
 its fields until ``mt_ready`` is high. It then waits for the one-cycle
 ``mt_done`` pulse before it presents the next (Handshake).
 
-After ``mt_done``, every request presented to the block in a later cycle
-is translated without the entries that the operation removes (Completion
-rule). Requests presented before ``mt_done`` can still get, even after
-it, a translation that the operation removes. The core's barrier after an
-invalidation must therefore also wait for the final answers of the
-requests that it presented before ``mt_done``.
+After ``mt_done``, no answer at the result pins carries a translation
+that the operation removes, whenever its request was presented
+(Completion rule). The core's barrier after an invalidation therefore
+needs to wait for ``mt_done`` only. In the base revision, requests
+presented before ``mt_done`` could still be answered after it from an old
+walk, and the barrier also had to wait for their final answers.
 
 An operation in progress when the core reset asserts gets no
 ``mt_done``. The sequencer must be reset with the core reset and must not
@@ -77,6 +77,16 @@ after the reset is released, so a timeout in the ring must be longer
 than about 30 ``reg_clk`` cycles past the end of the core reset. A
 handshake that the core side has already acknowledged is not cut short
 by a core reset.
+
+A write of the high half of a translation register (TTBR0, TTBR1, TCR,
+MAIR, VTTBR, VTCR or HCR) is acknowledged only when every lookup and walk
+in flight has finished, and both lookup ports are stalled meanwhile
+(Translation register writes). Its handshake therefore lasts as long as
+the slowest walk in flight, which depends on the L2, and a timeout in the
+ring must allow for that. On a context switch the core presents lookups
+with the new ASID or VMID only after ``rg_ack`` of the table-base write,
+and lookups of the old context that are in flight finish on the old
+tables.
 
 The ring should lower ``rg_req`` while ``reg_rst_n`` is low, because a
 request held high across a register-port reset is taken as a new request
@@ -112,3 +122,32 @@ is on ``reg_clk``, with ``scan_in[n]`` and ``scan_out[n]`` for chain
 to ``rst_n`` and ``reg_rst_n`` directly. Shift runs at 100 MHz on both
 clock pins. In functional mode both controls are held low. The chain
 lengths are in the run records under runs/.
+
+Views
+-----
+
+The final revision is handed over from ``make final-views``, which writes
+into ``build/final/views/``:
+
+=====================  ==============================================
+File                   Contents
+=====================  ==============================================
+``dtlb.gds``           layout, with the macros' views merged
+``dtlb.lef``           abstract, with the pins and the M9 supply straps
+``dtlb_slow.lib``      timing model at SS, 0.63 V, 100 C
+``dtlb_fast.lib``      timing model at FF
+``dtlb_slow.spef``     parasitics, extracted for the slow corner
+``dtlb_fast.spef``     parasitics, extracted for the fast corner
+``dtlb.v``             netlist without physical-only cells
+``dtlb.sdc``           functional constraints
+``dtlb_pins.tsv``      pin-order file
+=====================  ==============================================
+
+The pin-order file is written from the routed DEF by
+``scripts/pin_order.py``. It has one row for each signal pin: the edge,
+the pin's place in order along that edge, its name, direction and layer,
+and the centre of its shape in microns. West and east pins are counted
+from south to north, north and south pins from west to east. The supply
+pins are the straps of the LEF and are not listed. The outline, every
+pin and the macros are those of the base revision, and
+``make final-compare`` checks this on the two routed DEFs.

@@ -192,6 +192,10 @@ fields, which are ignored while ``lk<p>_valid`` is low. There is no ready
 signal. The block accepts each request presented while the stall rule
 allows it.
 
+This specification describes the final revision. The base revision,
+which was signed off first and is kept under its own tag, differs in the
+points listed under Base revision at the end.
+
 Lookup timing
 ~~~~~~~~~~~~~
 
@@ -231,6 +235,8 @@ these held in cycle ``t``:
   issue in cycle ``t``.
 * The port's replay queue had four or fewer free entries at the end of
   cycle ``t``.
+* A held write of a translation register was waiting (see Translation
+  register writes).
 
 The replay queue has eight entries, so the four requests that can still
 arrive after the last condition (in P1, in P0, at the pins in cycle ``t``
@@ -290,10 +296,18 @@ Regime
 
 The block translates for the EL1&0 regime only, with stage 1 always
 enabled and stage 2 enabled by HCR.VM. The translation tables use the
-4 KB granule, a 48-bit input address (T0SZ and T1SZ fixed at 16) and four
-levels from level 0 at both stages. TCR and VTCR fields other than EPD0
-and EPD1 have no effect. These limits are the block's definition and are
-simpler than the architecture allows.
+4 KB granule and four levels from level 0 at both stages. TCR and VTCR
+fields other than EPD0 and EPD1 have no effect. These limits are the
+block's definition and are simpler than the architecture allows.
+
+The lookup ports carry VA[47:0] only, so the block translates a 48-bit
+virtual address space made of two 47-bit halves, as with T0SZ and T1SZ
+at 17. The core must present only canonical addresses, whose bits 63 to
+47 are all equal, and must fault any other address itself. VA[47] then
+tells the two halves apart in every tag. A 47-bit half per table base
+register is the most that these pins can serve: a full 48-bit half (T0SZ
+at 16) would need the range select VA[55] at the pins. Stage 2 takes a
+48-bit IPA, as with VTCR.T0SZ at 16.
 
 The ASID and VMID come from the lookup ports, not from TTBR0, TTBR1 or
 VTTBR. Stage 2 applies to both security states when HCR.VM is 1. The
@@ -307,7 +321,8 @@ Stage 1
 A walk starts from TTBR0 when VA[47] is 0 and from TTBR1 when VA[47] is 1.
 The table base is TTBR[47:12]. When TCR.EPD0 (for TTBR0) or TCR.EPD1 (for
 TTBR1) is 1, the walk ends with a translation fault at level 0 without a
-read. The index at level ``L`` is VA[47-9L:39-9L], and the descriptor
+read. The index is VA[46:39] at level 0, because VA[47] has chosen the
+table, and VA[47-9L:39-9L] at level ``L`` from 1 to 3. The descriptor
 address is the table base plus eight times the index.
 
 ==============  =========  =========================================
@@ -334,8 +349,14 @@ desc[10]        AF, a leaf with AF 0 gives an access flag fault
 desc[11]        nG, the entry is global when nG is 0
 ==============  ==================================================
 
+A stage-1 table descriptor also gives APTable in desc[62:61]. The
+APTable values of the table descriptors on the walk are combined by OR
+and restrict the leaf: APTable[1] makes the leaf read-only (AP[2] is
+taken as 1), and APTable[0] denies EL0 access (AP[1] is taken as 0).
+
 Descriptor bits not listed are ignored, and no address size fault is
-raised. The access flag is never updated by the block.
+raised. XNTable, PXNTable, PXN and XN are ignored because the block
+serves data accesses only. The access flag is never updated by the block.
 
 Stage 2
 ~~~~~~~
@@ -345,7 +366,8 @@ base and from each table descriptor) is an intermediate physical address,
 and so is the output address of the stage-1 leaf. Each is translated by
 a nested stage-2 walk from VTTBR[47:12], with four levels from level 0,
 the same index bits taken from the IPA, and the same descriptor format.
-The stage-2 leaf gives S2AP from desc[7:6] and AF from desc[10]. A fault
+The stage-2 leaf gives S2AP from desc[7:6] and AF from desc[10], and
+bits 63 to 59 of a stage-2 table descriptor are ignored. A fault
 met in a stage-2 walk ends the whole walk with ``fault_code[6]`` set and
 the stage-2 level.
 
@@ -359,8 +381,12 @@ Entry size and physical address
 A translation covers 4 KB, 2 MB or 1 GB. With stage 2 on, it covers the
 smaller of the stage-1 and stage-2 leaf sizes. The PA is the entry's
 output address above the entry size joined with the VA bits below it. The
-entry records AP from stage 1, S2AP from stage 2 (``11`` with stage 2
-off), the MAIR byte and SH from stage 1, and the global bit from stage 1.
+entry records AP from stage 1 after APTable, S2AP from stage 2 (``11``
+with stage 2 off), the MAIR byte and SH from stage 1, and the global bit
+from stage 1. It also records the size of the stage-1 leaf, which can be
+larger than the entry. Maintenance by VA and by range matches an entry
+over its whole stage-1 leaf, so that every translation made from one
+stage-1 block goes with it.
 MAIR is read when the walk ends, so a later MAIR write affects only later
 walks.
 
@@ -392,7 +418,11 @@ What is cached
 
 Translations are held in the micro-TLB and the main TLB, and table
 descriptors of levels 0 to 2 of both stages are held in the walk cache.
-Leaves and faults are not cached in the walk cache. A repeated walk whose
+Leaves and faults are not cached in the walk cache. A walk-cache entry
+of a stage-1 table descriptor is tagged with the security state, VMID
+and ASID of the walk, whatever the descriptor's bit 11, and holds the
+APTable combined over every table descriptor from level 0 down to it. A
+walk that starts from such an entry starts from that value. A repeated walk whose
 table descriptors are all in the walk cache takes 1 descriptor read at
 stage 1 alone and 3 with stage 2. With MEMCTL.wcumissforce set, all
 walk-cache probes miss, and walks take the uncached counts.
@@ -458,30 +488,47 @@ Op     Operation                           Translations invalidated
                                            ``operand[63:48]``
 4      By VA, all ASIDs                    Entries of the VMID and security state that cover
                                            VA[47:12] = ``operand[35:0]``
-8      Range by VA                         As op 1 in this revision
-9      Range by VA, all ASIDs              As op 1 in this revision
+8      Range by VA                         Entries of the VMID and security state whose stage-1 leaf
+                                           overlaps the range, global or with ASID ``operand[63:48]``
+9      Range by VA, all ASIDs              Entries of the VMID and security state whose stage-1 leaf
+                                           overlaps the range
 other  Reserved                            As op 0
 =====  ==================================  ==========================================================
 
 The operand follows the architecture's TLBI operand: ASID in [63:48], TG
 in [47:46], SCALE in [45:44], NUM in [43:39], TTL in [38:37] and BaseADDR
 in [36:0] for the range codes, and VA[55:12] in [43:0] for ops 3 and 4,
-of which [35:0] are used. The range codes invalidate a superset of their
-range in this revision, which is always safe. With MEMCTL.tlbiall set,
-all operations act as op 0.
+of which [35:0] are used. With MEMCTL.tlbiall set, all operations act as
+op 0.
 
-For each op other than 0 and the reserved codes, the walk cache loses
-all entries of the VMID and security state, at both stages. Op 0 and the
-reserved codes empty it.
+Ops 3 and 4 match an entry when VA[47:12] lies in the entry's stage-1
+leaf. For the range codes with TG = 01 (4 KB), the range is the pages from
+BaseADDR up to BaseADDR + (NUM + 1) * 2^(5 * SCALE + 1), exclusive, where
+BaseADDR is VA[48:12]. An entry's page number is taken to 37 bits by
+copying VA[47] into bit 36, since VA[48] equals VA[47] in a canonical
+address. The entry matches when any page of its stage-1 leaf lies in the
+range. TTL is ignored, and a range code with TG other than 01 acts as
+op 1. Either way at least the named translations go.
+
+For each op other than 0 and the reserved codes, the range codes
+included, the walk cache loses all entries of the VMID and security
+state, at both stages. Op 0 and the reserved codes empty it.
 
 Completion rule
 ~~~~~~~~~~~~~~~
 
 An operation runs as a sweep of all main-TLB and walk-cache sets,
 with the matching micro-TLB entries invalidated at its start and again at
-its end. ``mt_done`` pulses for one cycle when it has ended, between
-about 260 and 520 cycles after acceptance, depending on how many sets
-hold matching entries.
+its end. ``mt_done`` pulses for one cycle once all of these hold:
+
+* the sweep has ended;
+* every walk marked no-fill by the operation (below) has ended;
+* every lookup accepted before the sweep ended has had its final answer
+  at the result pins.
+
+Without walks in flight that is between about 260 and 520 cycles after
+acceptance, depending on how many sets hold matching entries. New
+lookups are taken and answered meanwhile.
 
 After ``mt_done``, no request presented in a later cycle gets a
 translation that matches the operation and was cached, or was being
@@ -491,9 +538,11 @@ a page still hits after ``mt_done``. Only the walk cache loses more than
 the operation names, as given above.
 
 Walks that were in flight when the operation was accepted, or that start
-before its sweep ends, still answer the requests that already wait on
-them, even after ``mt_done``. Such walks fill nothing, and no later miss
-joins them.
+before its sweep ends, are marked no-fill. They still answer the
+requests that already wait on them, and ``mt_done`` waits for them, so
+no translation obtained before the operation reaches the result pins
+after ``mt_done``. Such walks fill nothing, and no later miss joins
+them.
 
 Requests that meet
 ------------------
@@ -551,12 +600,17 @@ resource. "Free" means that either order can occur and both are correct.
    * - A diagnostic read of the main TLB or walk cache against traffic
      - It waits while a sweep runs, then takes the next free access. Against
        a fill of the same set and way the order is free.
-   * - A register write of TTBR0, TTBR1, TCR, MAIR, VTTBR or HCR against
-       walks in flight
-     - Free for each walk step, which uses the old or the new value.
-       Nothing cached is invalidated by the write, so software follows
-       such a write with an invalidation before it relies on the new
-       value.
+   * - A write of a translation register (TTBR0, TTBR1, TCR, MAIR, VTTBR,
+       VTCR or HCR) against lookups and walks in flight
+     - The write waits until every accepted lookup has its final answer
+       and every walk has ended (see Translation register writes). Each
+       lookup is translated with the old values only or the new values
+       only. Nothing cached is
+       invalidated by the write, so software that changes the tables of a
+       context it keeps follows the write with an invalidation.
+   * - A maintenance operation against a held translation-register write
+     - Both go ahead. The sweep and the drain overlap, and neither waits
+       for the other beyond the walks that both wait for.
    * - A write of MEMCTL or of an ERRMEM disable bit against lookups and
        walks
      - Free for each lookup, probe or walk step. No entry is invalidated.
@@ -587,6 +641,25 @@ The registers live in the core domain, and the request and acknowledge
 cross between the clocks through two-flop synchronizers, so a handshake
 takes several ``reg_clk`` cycles. No bound on it is part of the
 interface.
+
+Translation register writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of the high half of TTBR0, TTBR1, TCR, MAIR, VTTBR, VTCR or HCR
+is held before it takes effect. While it is held, ``rs0_stall`` and
+``rs1_stall`` stay high, so no new lookup arrives. Lookups already
+accepted, their replays, main-TLB lookups and walks carry on to their
+final answers. When nothing is left in flight the write takes effect,
+both halves at once, ``rg_ack`` rises and the stalls fall. Writes of low
+halves, of other registers and all reads are not held. A maintenance
+operation can run during the hold. The hold lasts as long as the slowest
+walk in flight, so its length depends on the L2.
+
+Each lookup is translated with the old values only or with the new values
+only. A lookup accepted before ``rg_req`` rises uses the old values, and
+one accepted after ``rg_ack`` rises the new ones. Between the two, the
+crossings decide on which side of the write a lookup falls, and no lookup
+answered with the old values follows one answered with the new values.
 
 Register map
 ~~~~~~~~~~~~
@@ -817,6 +890,7 @@ Tag     20:5      VMID
 Tag     47:21     VA (stage 1) or IPA (stage 2) bits [47:21], zero below the level's span
 Tag     63:48     ASID, 0 for stage 2
 Data    47:12     Next table address, an IPA at stage 1 and a PA at stage 2
+Data    49:48     APTable combined from level 0 down to this table, 0 at stage 2
 Data    62        Parity over the tag word
 Data    63        Parity over the data word
 ======  ========  ===============================================================
@@ -975,3 +1049,21 @@ First cycle after a reset
        taken as a new request and performed once. A request held high
        across the whole reset is also taken as new, so the requester
        lowers ``rg_req`` while ``reg_rst_n`` is low.
+
+Base revision
+-------------
+
+The base revision has the same ports and differs from the above in these
+points only:
+
+* Stage-1 level 0 is indexed by VA[47:39], as with T0SZ at 16, so a walk
+  from TTBR1 reads above the first 256 descriptors of its level-0 table.
+* APTable is ignored, and the walk cache holds no APTable.
+* Entries hold no stage-1 leaf size. Maintenance by VA matches by the
+  entry size, so a stage-1 block that stage 2 splits into smaller
+  entries is invalidated only in the entry that holds the VA.
+* The range codes act as op 1.
+* ``mt_done`` pulses once the sweep has ended, while no-fill walks can
+  still answer requests with translations from before the operation.
+* Writes of the translation registers take effect without a hold, so a
+  walk step uses the old or the new value.

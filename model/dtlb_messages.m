@@ -18,6 +18,7 @@ const
   NO_SECOND_UTLB_INVALIDATE: 5;
   REPLAY_NOT_FREED: 6;
   NOFILL_NEVER_COMPLETES: 7;
+  DONE_BEFORE_ANSWERS: 8;
 
 type
   Port: scalarset(PORTS);
@@ -44,6 +45,7 @@ type
     state: ReplayState;
     page: Page;
     fresh: boolean;                     -- accepted after mt_done of an operation that covers the change
+    before_end: boolean;                -- live when the sweeps of the open operation ended
     maf: MafIndex;                      -- WAIT_WALK
     version: Version;                   -- READY
   end;
@@ -289,6 +291,7 @@ ruleset p: Port; g: Page do
       replay[p][slot].state := NEED_LOOKUP;
       replay[p][slot].page := g;
       replay[p][slot].fresh := fresh_required & g = CHANGED_PAGE;
+      replay[p][slot].before_end := false;
     end;
   end;
 end;
@@ -299,7 +302,8 @@ ruleset p: Port; e: ReplayIndex do
   ==>
   begin
     assert outstanding[p][e] "final answer for a request that is not outstanding";
-    check_answer(replay[p][e].page, replay[p][e].fresh, replay[p][e].version);
+    -- Any answer given after mt_done counts, whenever its request was accepted.
+    check_answer(replay[p][e].page, replay[p][e].fresh | fresh_required, replay[p][e].version);
     outstanding[p][e] := false;
     if FAULT != REPLAY_NOT_FREED then
       free_replay(p, e);
@@ -549,6 +553,13 @@ rule "sweep end"
 begin
   undefine mtlb_swept;
   undefine walk_cache_swept;
+  for p: Port do
+    for e: ReplayIndex do
+      if replay[p][e].state != FREE then
+        replay[p][e].before_end := true;
+      end;
+    end;
+  end;
   mt_state := MT_SWEPT;
 end;
 
@@ -562,8 +573,29 @@ begin
   mt_state := MT_FINAL;
 end;
 
+-- Completion waits for every no-fill walk and for every request that was live when the sweeps ended.
+function completion_allowed(): boolean;
+begin
+  if FAULT = DONE_BEFORE_ANSWERS then
+    return true;
+  end;
+  for m: MafIndex do
+    if maf[m].state != MAF_FREE & maf[m].nofill then
+      return false;
+    end;
+  end;
+  for p: Port do
+    for e: ReplayIndex do
+      if replay[p][e].state != FREE & replay[p][e].before_end then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 rule "mt_done"
-  mt_state = MT_FINAL
+  mt_state = MT_FINAL & completion_allowed()
 ==>
 begin
   assert software_waiting "mt_done without an open operation";

@@ -12,7 +12,8 @@ MODEL_FAULTS := \
   dtlb_messages:4:no.duplicate.micro-TLB.entry \
   dtlb_messages:5:stale.translation.after.mt_done \
   dtlb_messages:6:requester.and.replay.queue.agree \
-  dtlb_messages:7:every.request.answered \
+  dtlb_messages:7:deadlock \
+  dtlb_messages:8:stale.translation.after.mt_done \
   dtlb_mtlb_pipeline:1:filling.walk.for.a.page.that.the.main.TLB.holds \
   dtlb_mtlb_pipeline:2:no.two.copies.in.the.main-TLB.set \
   dtlb_mtlb_pipeline:3:deadlock \
