@@ -1,3 +1,14 @@
+# REVISION
+# REVISION=final builds the final revision in its own folder, from the copy of rtl/ and tb/ that eco/final.patch has
+# changed, in the base revision's floorplan.
+REVISION ?= base
+BASE_BUILD_DIR ?= build
+ifeq ($(REVISION),final)
+BUILD_DIR = $(BASE_BUILD_DIR)/final
+FINAL_SOURCES = $(BUILD_DIR)/src
+RTL_FILES = $(sort $(wildcard $(FINAL_SOURCES)/rtl/*.sv))
+endif
+
 BUILD_DIR ?= build
 UTLB_ENTRIES ?= 20
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -6,7 +17,7 @@ STAMPS = $(BUILD_DIR)/stamps
 
 include tools/flow.mk
 
-.PHONY: ci ci-signoff ci-early all synth floorplan global-place place cts global-route route eco final views ci-flow flow-checks check check-bad-input equivalence floorplan-settings FORCE
+.PHONY: ci base-ci ci-signoff ci-early all synth floorplan global-place place cts global-route route eco final views ci-flow flow-checks check check-bad-input equivalence floorplan-settings FORCE
 all: place
 
 # STAGE RUNNER
@@ -41,8 +52,10 @@ synth: $(STAMPS)/synth
 $(STAMPS)/1_synth: $(STAMPS)/synth FORCE
 	$(call run_stage,1_synth,$(SYNTH_DIR)/dtlb.v $(FLOW_SETTINGS),$(FLOW_IMPORT) && $(call flow_step,1_synth),$(TOOL_VERSIONS))
 
+FLOORPLAN_INPUTS = flow/floorplan.tcl
+
 $(STAMPS)/2_1_floorplan: $(STAMPS)/1_synth FORCE
-	$(call run_stage,2_1_floorplan,$(call stage_db,1_synth) flow/floorplan.tcl flow/scan_insert.tcl $(PLAN_SETTINGS),$(call flow_step,2_1_floorplan) && $(call flow_def,2_1_floorplan),$(TOOL_VERSIONS))
+	$(call run_stage,2_1_floorplan,$(call stage_db,1_synth) $(FLOORPLAN_INPUTS) flow/scan_insert.tcl $(PLAN_SETTINGS),$(call flow_step,2_1_floorplan) && $(call flow_def,2_1_floorplan),$(TOOL_VERSIONS))
 
 $(STAMPS)/2_2_floorplan_macro: $(STAMPS)/2_1_floorplan FORCE
 	$(call run_stage,2_2_floorplan_macro,$(call stage_db,2_1_floorplan) $(PLAN_SETTINGS),$(call flow_step,2_2_floorplan_macro) && $(call flow_def,2_2_floorplan_macro),$(TOOL_VERSIONS))
@@ -172,18 +185,117 @@ floorplan-settings:
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources, the bench, its coverage and mutants, the flow through global placement with its checks, and the early sign-off
-# of the placed layout's constraints and taps.
+# of the placed layout's constraints and taps. The final revision gets all of it. The base revision's RTL and bench are frozen,
+# so CI repeats only its lock, design, bench and coverage, and places it for the final revision's floorplan with the placement
+# and floorplan checks. Its mutants, equivalence and early sign-off ran at its own sign-off and run again in make signoff.
 SIGNOFF_CONFIG = signoff/dtlb.toml
 SIGNOFF_THREADS ?= 4
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+BASE_CI_CHECKS ?= lock,design,bench,coverage
 
-ci: ci-signoff ci-flow ci-early
+ci: base-ci final-ci
+
+base-ci:
+	$(MAKE) --no-print-directory ci-signoff CI_CHECKS=$(BASE_CI_CHECKS)
+	$(MAKE) --no-print-directory flow-checks check check-bad-input
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci
 
 ci-early: $(STAMPS)/$(CHECK_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(CHECK_STAGE).def --out $(BUILD_DIR)/signoff/early
+
+# FINAL REVISION
+# The final revision runs the same stages in $(BUILD_DIR)/final. Its floorplan (die, rows, macros, pins and channel
+# blockages) is read from the base revision's routed DEF, and nothing of it is computed again.
+MACRO_MASTERS = fakeram_256x128 fakeram7_128x64
+FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BASE_BUILD_DIR=$(BUILD_DIR)
+FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order flow-checks check \
+  equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture
+.PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
+  $(addprefix final-,$(FINAL_GOALS))
+
+ifeq ($(REVISION),final)
+SOURCE_FILES = $(sort $(shell find rtl tb -type f))
+
+sources: $(STAMPS)/sources
+
+$(STAMPS)/sources: FORCE
+	$(call run_stage,sources,eco/final.patch $(SOURCE_FILES),rm -rf $(FINAL_SOURCES) && mkdir -p $(FINAL_SOURCES) && \
+	  cp -r rtl tb $(FINAL_SOURCES)/ && patch -p1 -s --no-backup-if-mismatch -d $(FINAL_SOURCES) < eco/final.patch,$(SOURCE_FILES))
+
+$(SYNTH_DIR)/files.f: $(STAMPS)/sources
+
+# The floorplan DEF is written again at every run and replaced only when its content differs, so that a change of
+# FROZEN_DEF reaches the floorplan stage's hash.
+FROZEN_DEF ?= $(BASE_BUILD_DIR)/flow/final/dtlb.def
+FROZEN_FLOORPLAN = $(BUILD_DIR)/frozen/floorplan.def
+
+$(FROZEN_FLOORPLAN): FORCE
+	@test -f $(FROZEN_DEF) || { echo "no base layout at $(FROZEN_DEF): lay the base revision out first (make final)"; exit 1; }
+	@mkdir -p $(@D)
+	python3 scripts/def_floorplan.py --def $(FROZEN_DEF) --macros $(MACRO_MASTERS) -o $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+frozen-floorplan: $(FROZEN_FLOORPLAN)
+
+FLOORPLAN_INPUTS = flow/floorplan_frozen.tcl $(FROZEN_FLOORPLAN)
+FLOW += FLOORPLAN_DEF=$(abspath $(FROZEN_FLOORPLAN)) DIE_AREA= CORE_AREA= FOOTPRINT_TCL=$(CURDIR)/flow/floorplan_frozen.tcl
+$(STAMPS)/2_1_floorplan: $(FROZEN_FLOORPLAN)
+
+# Sign-off and the own checks read the patched testbench, and the outline's utilization is still that of the base netlist.
+SIGNOFF_CONFIG = signoff/dtlb-final.toml
+SIGNOFF_OUT = --out $(BUILD_DIR)/signoff/dtlb-final
+DESIGN_FILE = eco/design.json
+TB_DIR = $(FINAL_SOURCES)/tb
+BASE_NETLIST = $(BASE_BUILD_DIR)/synth/dtlb.v
+
+# The DEF comparison joins the own checks.
+compare: $(STAMPS)/6_final
+	python3 scripts/compare_def.py $(FROZEN_DEF) $(FINAL_DIR)/dtlb.def --macros $(MACRO_MASTERS)
+
+compare-placed: $(STAMPS)/$(CHECK_STAGE)
+	python3 scripts/compare_def.py $(FROZEN_DEF) $(FLOW_RESULTS)/$(CHECK_STAGE).def --macros $(MACRO_MASTERS)
+
+signoff-checks: compare
+signoff-run: pin-order
+else
+$(addprefix final-,$(FINAL_GOALS)): final-%:
+	$(FINAL_MAKE) sources
+	$(FINAL_MAKE) $*
+
+final-gds:
+	$(FINAL_MAKE) sources
+	$(FINAL_MAKE) final
+
+# CI has placed the base revision but not routed it, so the final revision takes its floorplan from the base's placed
+# DEF, and its own placed DEF is compared with that. Routing moves no pin or macro and leaves the outline.
+FINAL_CI_MAKE = $(FINAL_MAKE) FROZEN_DEF=$(FLOW_RESULTS)/$(CHECK_STAGE).def
+FINAL_CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+final-ci: $(STAMPS)/$(CHECK_STAGE) compare-bad-input
+	$(FINAL_CI_MAKE) sources
+	$(FINAL_CI_MAKE) ci-signoff CI_CHECKS=$(FINAL_CI_CHECKS)
+	$(FINAL_CI_MAKE) ci-flow
+	$(FINAL_CI_MAKE) compare-placed
+	$(FINAL_CI_MAKE) ci-early
+endif
+
+# The pin-order file lists the signal pins of the final layout edge by edge.
+pin-order: views
+	python3 scripts/pin_order.py $(FINAL_DIR)/dtlb.def -o $(VIEWS_DIR)/dtlb_pins.tsv
+
+# The comparison must reject a DEF pair in which one pin has moved.
+compare-bad-input:
+	@mkdir -p $(BUILD_DIR)
+	@if python3 scripts/compare_def.py tests/cases/compare_base.def tests/cases/compare_pin_moved.def --macros $(MACRO_MASTERS) \
+	  > $(BUILD_DIR)/compare_bad_input.log 2>&1; then \
+	  cat $(BUILD_DIR)/compare_bad_input.log; echo "compare_def.py accepted a moved pin"; exit 1; \
+	elif grep -q "^DIFFERENT pin lk0_va\[3\]" $(BUILD_DIR)/compare_bad_input.log; then \
+	  cat $(BUILD_DIR)/compare_bad_input.log; echo "compare_def.py rejected the moved pin as it should"; \
+	else \
+	  cat $(BUILD_DIR)/compare_bad_input.log; echo "compare_def.py failed, but not on the moved pin"; exit 1; \
+	fi
 
 -include model/model.mk
 include scripts/checks.mk
@@ -200,9 +312,15 @@ picture: $(STAMPS)/6_final
 # SIGN-OFF
 # Rebuilds the layout to GDS and the views from this checkout, then runs the sign-off command and the own checks.
 # The own checks run even when the sign-off fails, so that every miss is seen; the target fails if either did.
+# The final revision follows the base, whose routed DEF it starts from, and runs even when the base fails.
 .PHONY: signoff
-signoff: views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > $(BUILD_DIR)/signoff.log 2>&1; echo $$? > $(BUILD_DIR)/signoff.status
+signoff:
+	$(MAKE) --no-print-directory signoff-run; base=$$?; \
+	$(MAKE) --no-print-directory final-signoff-run; final=$$?; \
+	test $$base = 0 && test $$final = 0
+
+signoff-run: views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; echo $$? > $(BUILD_DIR)/signoff.status
 	tail -n 60 $(BUILD_DIR)/signoff.log
 	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
 	test "$$(cat $(BUILD_DIR)/signoff.status)" = 0 && test $$checks = 0

@@ -91,7 +91,8 @@ Macro                Size (um)      Wrapper                  Count  Use
 ``fakeram7_128x64``  16.72 x 21.6   ``dtlb_sram_128x64``     4      Walk-cache way, one tag and one data macro
 ===================  =============  =======================  =====  ==========================================
 
-The main-TLB word holds 125 bits of entry and 3 spare bits.
+The main-TLB word holds 128 bits. The base revision leaves the top 2
+spare, and the final revision keeps the stage-1 leaf size there.
 
 ==========  =====  ==================================================
 Field       Bits   Meaning
@@ -110,6 +111,7 @@ ap          2      Stage-1 AP[2:1]
 s2ap        2      Stage-2 S2AP
 s2          1      Walked with stage 2 on
 parity      2      One bit over the tag fields, one over the data
+s1 size     2      Stage-1 leaf size, final revision only
 ==========  =====  ==================================================
 
 The macros have one typical timing view only. Their arcs carry a 10%
@@ -366,3 +368,60 @@ operation accepted in the fill's write cycle, cannot merge into the
 finished walk, which is now no-fill, and starts a second walk for the
 page. That walk is no-fill too and answers only its own request, so it
 costs descriptor reads and nothing else.
+
+The message model also carries the final revision's completion rule:
+``mt_done`` waits for every no-fill walk and for every request that was
+open when the sweeps ended, and every answer after ``mt_done`` must carry
+the new table. A variant that pulses ``mt_done`` as soon as the second
+micro-TLB pass is done fails that property, which is how the base
+revision behaves. The pipeline model keeps the base revision's rule.
+
+Final revision
+--------------
+
+The final revision is the frozen RTL with one patch, ``eco/final.patch``,
+which adds range invalidation and fixes the cases of the second design
+review. Its ports are those of the base revision. It is laid out again in
+the base revision's outline, pins, macro placement and channel
+blockages, which the floorplan step reads from the base revision's routed
+DEF.
+
+Range invalidation
+~~~~~~~~~~~~~~~~~~
+
+* The sequencer captures the operand when it accepts the operation and
+  adds the end of the range in the next cycle, in 38 bits, because the
+  operand pins arrive 445 ps into the cycle. The first micro-TLB pass
+  therefore comes one cycle later than in the base revision.
+* Every micro-TLB entry has its own range match, used at both micro-TLB
+  passes. The page number is compared in three parts (bits 36 to 18, 17
+  to 9 and 8 to 0), and the stage-1 size picks which parts count, so the
+  size decode stays out of the compare.
+* The main-TLB sweep registers the compare parts of each way after the
+  read, joins them in the next cycle and writes the set back from a new
+  third register, so the read path of lookups is untouched.
+* The walk cache drops every entry of the VMID and security state on a
+  range operation, as on every other operation but invalidate-all.
+
+Synthesis gives the range logic about 4,000 cells (about 3,100 in the
+micro-TLB, 150 an entry, 480 in the main TLB and 490 in the sequencer).
+With the other fixes the final netlist has 45,992 cells, 9.7% more than
+the base netlist's 41,943, against the 8% that the requirements
+estimate.
+
+Completion and held writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* When the sweeps end, each replay queue marks its live entries, and for
+  two more cycles its new entries, as owed. The mark covers the requests
+  still in P0, P1 or at the pins. An owed entry is released when it
+  issues, two cycles before its answer reaches the pins. ``mt_done``
+  follows once nothing is owed and no no-fill walk is left.
+* A held write of a translation register raises both stalls. A port is
+  drained when its stall has been high for two cycles and P0, P1 and its
+  replay queue are empty. The register file commits the write one cycle
+  after both ports are drained and the main-TLB pipeline and the
+  miss-address file are empty, then acknowledges it.
+* The accumulated APTable of each walk and of its buffered answer are
+  kept in registers beside the walk contexts, so the walk context itself
+  is unchanged.

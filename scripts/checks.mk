@@ -3,6 +3,8 @@ include tools/checks.mk
 .PHONY: signoff-checks signoff-checks-bad-input scan-sim scan-sim-bad-input xsim xsim-bad-input check-targets check-targets-bad-input
 
 CHECKS_DIR = $(BUILD_DIR)/checks
+TB_DIR ?= tb
+DESIGN_FILE ?= design.json
 
 # LAYOUT STAGE
 # The checks take the latest stage database there is, unless LAYOUT_STAGE names one.
@@ -28,7 +30,7 @@ $(CHECKS_DIR)/%.arrivals: $(FLOW_RESULTS)/%.odb scripts/clock_arrivals.tcl
 # CELL MODELS
 # The kit's RVT models, renamed for the LVT and SLVT cells, and the project's own clock gate and SRAM models.
 CELL_MODEL_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-OWN_MODELS = $(wildcard tb/models/*.sv)
+OWN_MODELS = $(wildcard $(TB_DIR)/models/*.sv)
 CELL_MODELS = $(CHECKS_DIR)/models/asap7_cells.v $(OWN_MODELS)
 
 $(CHECKS_DIR)/models/asap7_cells.v: scripts/cell_models.py $(OWN_MODELS)
@@ -44,7 +46,7 @@ SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 define scan_shift
 rm -rf $(3) && mkdir -p $(3) && \
 cycles=$$(python3 scripts/check_scan_shift.py --chains $(2) --cycles) && \
-$(call simulate_netlist,scan_shift_tb,tb/scan_shift_tb.sv $(CELL_MODELS) $(1),+cycles=$$cycles +trace=$(abspath $(3))/trace.txt,$(3)/simulation.log) && \
+$(call simulate_netlist,scan_shift_tb,$(TB_DIR)/scan_shift_tb.sv $(CELL_MODELS) $(1),+cycles=$$cycles +trace=$(abspath $(3))/trace.txt,$(3)/simulation.log) && \
 python3 scripts/check_scan_shift.py --chains $(2) --trace $(3)/trace.txt --results $(3)/chains.json
 endef
 
@@ -62,7 +64,7 @@ XSIM_NETLIST ?= $(CHECKS_DIR)/$(LAYOUT_STAGE).v
 
 define reset_x
 rm -rf $(2) && mkdir -p $(2) && \
-{ $(call simulate_netlist,reset_x_tb,tb/reset_x_tb.sv $(CELL_MODELS) $(1),,$(2)/simulation.log); status=$$?; \
+{ $(call simulate_netlist,reset_x_tb,$(TB_DIR)/reset_x_tb.sv $(CELL_MODELS) $(1),,$(2)/simulation.log); status=$$?; \
   grep "^reset_x\|^UNKNOWN" $(2)/simulation.log; \
   [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(2)/simulation.log; }
 endef
@@ -82,7 +84,7 @@ TARGETS_ARRIVALS ?= $(if $(filter $(LAYOUT_STAGE),$(TREE_STAGES)),$(CHECKS_DIR)/
 BASE_NETLIST ?= $(SYNTH_DIR)/dtlb.v
 
 define check_targets
-python3 scripts/check_targets.py --def $(1) --settings flow/floorplan_settings.mk --base-netlist $(2) --design design.json \
+python3 scripts/check_targets.py --def $(1) --settings flow/floorplan_settings.mk --base-netlist $(2) --design $(DESIGN_FILE) \
   $(if $(3),--arrivals $(3)) --results $(4)
 endef
 

@@ -1,0 +1,102 @@
+{
+  "top": "dtlb",
+  "files": [
+    "build/final/src/rtl/dtlb_pkg.sv",
+    "build/final/src/rtl/dtlb_sync.sv",
+    "build/final/src/rtl/dtlb_reset_sync.sv",
+    "build/final/src/rtl/dtlb_clock_gate.sv",
+    "build/final/src/rtl/dtlb_sram_256x128.sv",
+    "build/final/src/rtl/dtlb_sram_128x64.sv",
+    "build/final/src/rtl/dtlb_utlb.sv",
+    "build/final/src/rtl/dtlb_replay_queue.sv",
+    "build/final/src/rtl/dtlb_port.sv",
+    "build/final/src/rtl/dtlb_mtlb.sv",
+    "build/final/src/rtl/dtlb_maf.sv",
+    "build/final/src/rtl/dtlb_walker.sv",
+    "build/final/src/rtl/dtlb_walk_cache.sv",
+    "build/final/src/rtl/dtlb_walk_unit.sv",
+    "build/final/src/rtl/dtlb_maint.sv",
+    "build/final/src/rtl/dtlb_regs.sv",
+    "build/final/src/rtl/dtlb_reg_port.sv",
+    "build/final/src/rtl/dtlb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dtlb_tb",
+    "files": [
+      "build/final/src/tb/dtlb_ref_pkg.sv",
+      "build/final/src/tb/dtlb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=new_pages",
+      "+test=fill_race",
+      "+test=walk_cache",
+      "+test=nested_walk",
+      "+test=maint_race",
+      "+test=maint_ops",
+      "+test=core_reset_walks",
+      "+test=reg_resets",
+      "+test=faults",
+      "+test=registers",
+      "+test=random",
+      "+test=va_range",
+      "+test=walk_cache_context",
+      "+test=stage1_block_inval",
+      "+test=done_after_walks",
+      "+test=regime_write",
+      "+test=table_permissions",
+      "+test=range_inval"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/final/src/tb/dtlb_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dtlb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Cavium BDK AP system-register definitions"
+    ]
+  }
+}

@@ -1,0 +1,46 @@
+# The flow has read die, rows, macros, pins and channel blockages from FLOORPLAN_DEF, which holds the base
+# revision's floorplan. Nothing is placed here, but the floorplan must be complete before taps and grid go in.
+set block [ord::get_db_block]
+
+# MACROS
+set placed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+    error "macro [$inst getName] has no place in the frozen floorplan"
+  }
+  $inst setPlacementStatus FIRM
+  incr placed
+}
+if {$placed != 8} {
+  error "the frozen floorplan places $placed macros, the design has 8"
+}
+
+# PINS
+set unplaced {}
+foreach term [$block getBTerms] {
+  if {[[$term getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$term getBPins]
+  if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    lappend unplaced [$term getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "[llength $unplaced] ports have no pin in the frozen floorplan: [lrange $unplaced 0 9]"
+}
+
+# CHANNEL MOUTHS
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+if {$soft != 4} {
+  error "the frozen floorplan has $soft soft blockages, the base has 4"
+}
+puts "frozen floorplan: $placed macros, [llength [$block getBTerms]] ports, $soft soft blockages, [llength [$block getRows]] rows"
