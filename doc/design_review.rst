@@ -137,7 +137,7 @@ Second review
 After the base revision was signed off, a second reading of the plan
 against the requirements gave the cases below, again each with a
 failing case. All six held against the plan. Each got a directed bench
-run, which was run on the base revision's RTL first. The fixes are in
+test, which was run on the base revision's RTL first. The fixes are in
 the final revision, because the base revision's RTL, outline and pins
 were frozen by then.
 
@@ -161,7 +161,7 @@ were frozen by then.
        the range select of a canonical address, and indexes level 0 by
        VA[46:39]. A full 48-bit half stays out of reach of these pins and
        is listed as open.
-     - Bench run va_range
+     - Bench test va_range
    * - S2
      - A walk-cache tag without the security state, and with the ASID
        dropped for "global" table entries, lets a secure walk or another
@@ -169,7 +169,7 @@ were frozen by then.
      - Major
      - The tags already held the security state, and the ASID of every
        stage-1 entry, so no change was needed.
-     - Bench run walk_cache_context, which passes on both revisions
+     - Bench test walk_cache_context, which passes on both revisions
    * - S3
      - A stage-1 2 MB block mapped by stage 2 in 4 KB pages gives several
        4 KB entries. An invalidation by VA of one of them leaves the
@@ -177,7 +177,7 @@ were frozen by then.
      - Major
      - Entries hold the stage-1 leaf size, and maintenance by VA and by
        range matches over it. Lookups still match by the entry size.
-     - Bench run stage1_block_inval
+     - Bench test stage1_block_inval
    * - S4
      - ``mt_done`` pulses once the sweep ends, while a no-fill walk that
        waits on a slow descriptor read can still answer its request with
@@ -185,7 +185,7 @@ were frozen by then.
      - Blocker
      - ``mt_done`` also waits for every no-fill walk to end and for every
        lookup accepted before the sweep ended to get its final answer.
-     - Bench run done_after_walks
+     - Bench test done_after_walks
    * - S5
      - A TTBR0 write for a new context takes effect while a miss of the
        old context waits, so its walk reads the new context's tables and
@@ -194,7 +194,7 @@ were frozen by then.
      - A write of a translation register is held with both ports
        stalled until every accepted lookup and walk has finished, then
        takes effect and is acknowledged.
-     - Bench run regime_write
+     - Bench test regime_write
    * - S6
      - A walk that starts from a cached level-2 table pointer never sees
        the APTable of the levels above it, so a page below a read-only
@@ -205,4 +205,4 @@ were frozen by then.
        APTable on every walk, which the fix also ends. NSTable stays
        ignored, like the descriptors' NS bit, because the result ports
        carry no security state for the PA. That part is listed as open.
-     - Bench run table_permissions
+     - Bench test table_permissions

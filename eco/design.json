@@ -56,24 +56,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=new_pages",
-      "+test=fill_race",
-      "+test=walk_cache",
-      "+test=nested_walk",
-      "+test=maint_race",
-      "+test=maint_ops",
+      "+test=new_pages,fill_race",
+      "+test=walk_cache,nested_walk",
+      "+test=maint_race,maint_ops",
       "+test=core_reset_walks",
       "+test=reg_resets",
-      "+test=faults",
-      "+test=registers",
+      "+test=faults,registers",
       "+test=random",
-      "+test=va_range",
-      "+test=walk_cache_context",
-      "+test=stage1_block_inval",
+      "+test=va_range,walk_cache_context,table_permissions",
+      "+test=stage1_block_inval,range_inval",
       "+test=done_after_walks",
-      "+test=regime_write",
-      "+test=table_permissions",
-      "+test=range_inval"
+      "+test=regime_write"
     ]
   },
   "spec": "doc/interface.rst",
