@@ -109,11 +109,35 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 41,943 (50,698 routed)
      - 6,206
      - 56.1%
+   * - final-1
+     - a92b128
+     - routed, ECO, final, views, sign-off (final revision)
+     - +112.0
+     - 0
+     - +10.0
+     - 232
+     - 0
+     - 45,992 (56,385 routed)
+     - 6,709
+     - 58.7%
+   * - final-2
+     - 668138a
+     - sign-off of the final-1 layout with the twelve-run bench
+     - +112.0
+     - 0
+     - +10.0
+     - 232
+     - 0
+     - 45,992 (56,385 routed)
+     - 6,709
+     - 58.7%
 
 The route runs' overflow is that of the first global route pass. It is local to the north-west corner of main-TLB way 1,
 where the read-data pins meet channel A, and it routed with no violation each time. Setup and hold of the route runs are
 the flow's own single-corner reports with extracted parasitics (setup at SS, hold at FF). Those of the freeze runs are
-the sign-off command's. runs/signoff.csv holds the figures of run freeze-2, written by the sign-off command.
+the sign-off command's, as are those of the final runs. runs/signoff.csv holds the figures of run freeze-2 (rows
+``dtlb``) and of run final-2 (rows ``dtlb-final``), written by the sign-off command. The final revision's utilization
+counts its routed cells over the frozen core, which was sized from the base netlist.
 
 Records
 -------
@@ -124,3 +148,5 @@ Records
 - `raw-resets <raw-resets.rst>`_: the reset pins' constraints in both modes.
 - `freeze <freeze.rst>`_: RTL freeze, the outline, and the sign-off runs.
 - `mutants <mutants.rst>`_: the mutants that the bench first missed, and the survivors left.
+- `review-cases <review-cases.rst>`_: the second review's directed tests on the base and the final RTL.
+- `final <final.rst>`_: the final revision in the frozen outline, and its sign-off runs.

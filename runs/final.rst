@@ -1,0 +1,96 @@
+Final revision in the frozen outline
+====================================
+
+The final revision is the frozen RTL of commit 24bd3c2 with ``eco/final.patch`` applied (range invalidation and the
+fixes of the second design review). Synthesis gave 45,992 cells, 9,461 of them registers, and 6,709 um2 of cells, 4,049
+cells and 8.1% of cell area more than the base netlist. The floorplan step read die, rows, macros, pins and the
+channel blockages from the base revision's routed DEF, and every later stage ran as in the base, at 4 threads, in
+6 minutes from synthesis to views.
+
+Layout (run final-1)
+--------------------
+
+========================================  ==============  ==============
+Figure                                    freeze-2        final-1
+========================================  ==============  ==============
+Synthesized cells                         41,943          45,992
+Setup slack after the clock tree, flow    n/a             +63.7 ps
+Global-route overflow, first pass         109 edges       232 edges
+Router violations after the ECO           0               0
+Cells in the layout                       50,698          56,385
+Utilization with taps                     56.1%           58.7%
+========================================  ==============  ==============
+
+The global router left 232 overflowed edges after its first pass, twice the base revision's, and the detailed router
+cleared them with no violation. We did not locate them in this run.
+
+The DEF comparison (``make final-compare``) passed: die 209.736 x 131.760 um, 641 pins and 8 macros are those of the
+base revision's routed DEF, and the pin-order file written from the final DEF is the same as one written from the base.
+
+First sign-off (run final-1)
+----------------------------
+
+::
+
+   FAIL  design       13 of 14 items passed
+           fail bench/runs: 19 runs (at most 12)
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+   SIGNOFF FAIL dtlb-final (not signed off): 27 passed; failed: design, mutants, record
+
+* The bench had one run per test, 19 in all. Runs now chain tests, and the 19 tests form 12 runs
+  (runs/review-cases.rst).
+* One survivor kept the buffered APTable of walk context 6 at 0. The APTable tests never had more than a few walks in
+  flight, so table_permissions now starts eight at once under a table that denies EL0. A planted copy of that mutant
+  fails the new round.
+* The record had no rows for the final revision. Run final-2 wrote them with ``--record``.
+
+Second sign-off (run final-2)
+-----------------------------
+
+Run final-2 signed off the same layout with the bench of commit 668138a: SIGNOFF PASS, 29 checks passed and antenna,
+rebuilt views, levels and faults not applicable (the record check too, as the run wrote the record). It took 46 minutes
+at 8 threads while a CI run shared the machine. The own checks passed on the same layout (``make final-signoff-checks``:
+DEF comparison, scan shift through all 8 chains in 1,596 cycles, four-state reset with 13 control outputs known, and
+the targets).
+
+=================================  ==================  ==================
+Figure                             freeze-2 (base)     final-2 (final)
+=================================  ==================  ==================
+Setup slack, func, SS              +86.3 ps            +112.0 ps
+Setup slack, shift, SS             +800 ps             +771.7 ps
+Hold slack, FF, both modes         +10.0 ps            +10.0 ps
+Skew at port registers, clk        10.8 ps             11.9 ps
+IR drop, worst rail                1.59%               1.44%
+Power, workload run, TT            52.8 mW             53.0 mW
+Cells, sign-off count              41,935              45,984
+Coverage, lines and branches       99.7%, 96.7%        99.7%, 97.0%
+Mutants, all and control           28/30, 16/20        26/30, 14/20
+=================================  ==================  ==================
+
+The worst setup path at SS is now the range end's adder in the maintenance sequencer (``u_maint.range_num[2]`` to
+``u_maint.inval[36]``, +112.0 ps), the 38-bit sum of the decode cycle after the operand is captured. The lookup path and the main-TLB read
+path are not among the worst. The ``[frozen]`` check found 0 changes of ports, pins, pin order and outline. DRC found
+no marker outside the 18 rules that stock blocks break, on the 59 of 294 windows that the command draws (17 rules in
+the base revision's windows). Paths through the macros and their power rest on the typical-only view, so those figures
+are estimates.
+
+Mutants left
+------------
+
+Six of the ten survivors of run final-2 are the base revision's survivors under new numbers, with the reasons in
+runs/mutants.rst (8 for 7, 27 for 8, 92 for 91, 96 for 94, 100 for 98, 108 for 105). The four new ones:
+
+======  ================================================  =========================================================
+Mutant  Change                                            Reason
+======  ================================================  =========================================================
+20      one bit of micro-TLB entry 19 taken as 1 in the   No range ended in the same 1 GB region as a page held in
+        high part of the range compare                    the last micro-TLB entry.
+31      the security state ignored when a refill is       A refill that the pass blocks is only missing from the
+        blocked during a micro-TLB pass                   micro-TLB, and the next request to it replays from the
+                                                          main TLB, which the ports do not tell apart by timing.
+105     walk context 4 marked no-fill at allocation        The walks that filled never reached context 4 together
+        outside an operation, and not inside one           with a test of what they had filled.
+109     a descriptor request waiting at the port not       A context whose request waits at the port is live, so
+        counted when the block is drained                 the miss-address file is not empty either.
+======  ================================================  =========================================================
