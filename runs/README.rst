@@ -131,6 +131,17 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 45,992 (56,385 routed)
      - 6,709
      - 58.7%
+   * - final-3
+     - c370c60
+     - sign-off of the final-1 layout with two more tests
+     - +112.0
+     - 0
+     - +10.0
+     - 232
+     - 0
+     - 45,992 (56,385 routed)
+     - 6,709
+     - 58.7%
 
 The route runs' overflow is that of the first global route pass. It is local to the north-west corner of main-TLB way 1,
 where the read-data pins meet channel A, and it routed with no violation each time. Setup and hold of the route runs are

@@ -75,22 +75,36 @@ no marker outside the 18 rules that stock blocks break, on the 59 of 294 windows
 the base revision's windows). Paths through the macros and their power rest on the typical-only view, so those figures
 are estimates.
 
+Third sign-off (run final-3)
+----------------------------
+
+Run final-2 left ten survivors, four of them new. Two got tests in commit c370c60: table_permissions checks that eight
+walks started together are all held by the TLBs afterwards (walk context 4 made no-fill, mutant 105, fails it on a
+planted copy), and range_inval fills every micro-TLB entry and invalidates the last pages (mutant 20). Run final-3
+signed the same layout off with that bench: SIGNOFF PASS, 30 checks passed (the record within its 2% of run final-2),
+antenna, rebuilt views, levels and faults not applicable, 45 minutes at 8 threads beside a CI run. Both mutants are
+caught now, 27 of 30 and 15 of 20 in control logic. Every other figure equals run final-2's, and the own checks passed
+again.
+
 Mutants left
 ------------
 
-Six of the ten survivors of run final-2 are the base revision's survivors under new numbers, with the reasons in
-runs/mutants.rst (8 for 7, 27 for 8, 92 for 91, 96 for 94, 100 for 98, 108 for 105). The four new ones:
+Six of the eight survivors of run final-3 are the base revision's survivors under new numbers, with the reasons in
+runs/mutants.rst (8 for 7, 27 for 8, 92 for 91, 96 for 94, 100 for 98, 108 for 105). The two new ones, and the two that
+run final-2 also left and that now have tests:
 
 ======  ================================================  =========================================================
-Mutant  Change                                            Reason
+Mutant  Change                                            Reason, or the test that now catches it
 ======  ================================================  =========================================================
-20      one bit of micro-TLB entry 19 taken as 1 in the   No range ended in the same 1 GB region as a page held in
-        high part of the range compare                    the last micro-TLB entry.
-31      the security state ignored when a refill is       A refill that the pass blocks is only missing from the
-        blocked during a micro-TLB pass                   micro-TLB, and the next request to it replays from the
-                                                          main TLB, which the ports do not tell apart by timing.
-105     walk context 4 marked no-fill at allocation        The walks that filled never reached context 4 together
-        outside an operation, and not inside one           with a test of what they had filled.
-109     a descriptor request waiting at the port not       A context whose request waits at the port is live, so
-        counted when the block is drained                 the miss-address file is not empty either.
+20      one bit of micro-TLB entry 19 taken as 1 in the   Caught in run final-3 by the range over a full
+        high part of the range compare                    micro-TLB.
+31      the security state ignored when a refill is       A refill that the pass blocks is only missing from
+        blocked during a micro-TLB pass                   the micro-TLB, and the next request to its page
+                                                          replays from the main TLB. The bench does not
+                                                          predict hit or replay there, as both are correct.
+105     walk context 4 marked no-fill at allocation       Caught in run final-3 by the eight walks that fill
+        outside an operation, and not inside one          together.
+109     a descriptor request waiting at the port not      A context whose request waits at the port is live,
+        counted when the block is drained                 so the miss-address file is not empty either.
+                                                          Inferred, not proved.
 ======  ================================================  =========================================================

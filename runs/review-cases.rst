@@ -32,6 +32,9 @@ The first failing lines on the base RTL:
                        expected fault 1 code 0f
    range_inval:        ERROR cycle 4729: range of 6 pages, all ASIDs: va 003100003000 ... lost by op 9, 4 reads, replayed 1
 
+These runs on the base RTL used the bench of commit a92b128. The later chaining of tests and the two rounds added in
+commit c370c60 ran on the final RTL only.
+
 ``walk_cache_context`` passes on the base RTL, because its walk-cache tags already held the security state and the
 ASID of every stage-1 entry. The base RTL was left as it is, as its RTL is frozen. The other five cases and the range
 operations are fixed in the final revision.

@@ -17,7 +17,7 @@ review, as one patch in `eco/`, and is the one handed over.
 
 ## Targets and results
 
-Figures of the final revision are from run final-2 (commit 668138a), those of the base revision from run freeze-2
+Figures of the final revision are from run final-3 (commit c370c60), those of the base revision from run freeze-2
 (commit 24bd3c2); see `runs/`. Paths through the macros and the macros' power rest on their typical-only timing view
 with a 10% derate, so those figures are estimates.
 
@@ -41,17 +41,18 @@ with a 10% derate, so those figures are estimates.
 | Cells | about 48,000 base, about 52,000 final (ceiling 96,000) | 45,984 synthesized, 56,385 routed | 41,935 and 50,698 | sign-off size, placement |
 | DRC, LVS | clean | DRC: no marker outside the 18 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | the same, 17 rules | sign-off drc, lvs |
 | Coverage | 90% of lines and branches | 99.7% of lines, 97.0% of branches | 99.7%, 96.7% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
 | Power | reported | 53.0 mW on the workload run, 48.6 mW of it in the macros | 52.8 mW | sign-off power |
 
 ## Status
 
 Both revisions are signed off. The final revision's routed layout (run final-1, commit a92b128) gave SIGNOFF PASS in
-run final-2 with the bench of commit 668138a: 29 checks passed, with the `[frozen]` table holding ports, pins, pin
-order and outline to the base revision's layout. Its own checks passed on the same layout (DEF comparison of outline,
+run final-2 with the bench of commit 668138a, and again in run final-3 with the bench of commit c370c60: 30 checks
+passed, the record too, with the `[frozen]` table holding ports, pins, pin order and outline to the base revision's
+layout. Its own checks passed on the same layout (DEF comparison of outline,
 pins and macros, scan shift through all eight chains, four-state reset simulation, utilization, SLVT share and skew at
 the port registers). The base revision gave SIGNOFF PASS in run freeze-2, and again from a clean clone of commit
-74b6009. CI passed on a clean clone of commit 668138a in 20 minutes, beside a sign-off run.
+74b6009. CI passed on a clean clone of commit c370c60 in 18 minutes, beside a sign-off run.
 
 Open:
 
@@ -64,8 +65,8 @@ Open:
   revision only; the interface specification lists the differences.
 - Global routing leaves 232 overflowed edges in the final revision (109 in the base) after its first pass, which
   detailed routing clears with no violation. The final revision's edges were not located.
-- The mutants are at the bars in the final revision (26 of 30, 14 of 20). Four new survivors are explained in
-  `runs/final.rst` and have no test yet. Two weaknesses of the held register write and completion logic, found by
+- Eight mutants survive in the final revision (27 of 30 and 15 of 20 caught), six of them the base revision's. The two
+  new ones and why no test at the pins sees them are in `runs/final.rst`. Two weaknesses of the held register write and completion logic, found by
   planting faults during development, are not tested either: a port counted as drained without the stall of the
   previous cycle matters only for a request in the first stall cycle, and ignoring the no-fill walks in the completion
   rule is hidden because every no-fill walk also holds an owed request.
