@@ -86,6 +86,15 @@ antenna, rebuilt views, levels and faults not applicable, 45 minutes at 8 thread
 caught now, 27 of 30 and 15 of 20 in control logic. Every other figure equals run final-2's, and the own checks passed
 again.
 
+Clean checkout
+--------------
+
+On a clean clone of commit f85fa9d with an empty HOME, ``make final`` (the base layout) and ``make final-signoff-run``
+(the final revision's layout, views, sign-off and own checks) took 54 minutes at 4 threads for the flow and 8 for the
+sign-off. Both routed DEFs were byte-identical to those of runs freeze-2 and final-1, and the sign-off gave SIGNOFF PASS
+(29 checks, the record within its 2%, the lock not applicable without the locked folder beside the clone). The own
+checks passed on that layout.
+
 Mutants left
 ------------
 

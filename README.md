@@ -53,7 +53,9 @@ layout. Its own checks passed on the same layout (DEF comparison of outline,
 pins and macros, scan shift through all eight chains, four-state reset simulation, utilization, SLVT share and skew at
 the port registers). The base revision gave SIGNOFF PASS in run freeze-2, and again from a clean clone of commit
 74b6009. The signed-off sources are tagged `base-signoff` (commit 74b6009) and `final-signoff` (commit c370c60), and
-`make final-views` writes the final revision's hand-off views. CI passed on a clean clone of commit c370c60 in 18
+`make final-views` writes the final revision's hand-off views. On a clean clone of commit f85fa9d, `make final` and
+`make final-signoff-run` rebuilt both layouts byte for byte and gave SIGNOFF PASS again, with the own checks passing
+(54 minutes). CI passed on a clean clone of commit c370c60 in 18
 minutes, beside a sign-off run.
 
 Open:
