@@ -1,4 +1,4 @@
-include = "signoff/dtlb.limits.toml"
+include = "signoff/dtlb-final.limits.toml"
 design = "eco/design.json"
 
 [files]

@@ -112,3 +112,8 @@ max = 4
 [[goal]]
 figure = "bench_max_mtlb_hit_latency"       # the same for a main-TLB hit without contention
 max = 8
+
+# OUTLINE, FROZEN AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                     # 209.736 x 131.76 um, from 50% utilization of the base netlist
+max = 27640

@@ -76,8 +76,6 @@ Open:
   rule is hidden because every no-fill walk also holds an owed request.
 - The pipeline Murphi model keeps the base revision's completion rule; only the message model checks the final one.
 - The macros have a typical timing view only, so their paths and power are estimates.
-- The lock check can only compare the locked file for the final revision's configuration, whose name has no locked
-  limits of its own; `signoff/dtlb-final.toml` includes `signoff/dtlb.limits.toml` unchanged.
 - The base revision has about 41,900 cells against the planned 48,000, with the micro-TLB at its 20-entry maximum, and
   the final revision 46,000 against about 52,000. No logic is added to reach a size.
 
@@ -124,7 +122,7 @@ applies it to a copy in `build/final/src/` and runs the base revision's stages i
 and their build stay untouched. Only the floorplan step differs: die, rows, macros, signal pins and the channel
 blockages are read from the base revision's routed DEF (`build/flow/final/dtlb.def`), and taps, power grid, scan,
 placement, clock tree, routing and ECO run as in the base. `signoff/dtlb-final.toml` signs the final revision off with
-the same locked limits, `eco/design.json` and a `[frozen]` table that holds ports, pins, pin order and outline to the
+its own locked limits (`signoff/dtlb-final.limits.toml`, the same targets with a cell ceiling for its size), `eco/design.json` and a `[frozen]` table that holds ports, pins, pin order and outline to the
 base layout. `scripts/compare_def.py` checks the outline, every pin and every macro of the two DEFs. CI places the
 base revision only, so its final flow reads the floorplan from the base revision's placed DEF and compares its own
 placed DEF with that one.
