@@ -374,7 +374,8 @@ The message model also carries the final revision's completion rule:
 open when the sweeps ended, and every answer after ``mt_done`` must carry
 the new table. A variant that pulses ``mt_done`` as soon as the second
 micro-TLB pass is done fails that property, which is how the base
-revision behaves. The pipeline model keeps the base revision's rule.
+revision behaves. The pipeline model checks the same rule cycle by cycle,
+and its variant with the base revision's rule fails it too.
 
 Final revision
 --------------

@@ -17,6 +17,8 @@ const
   NOFILL_NOT_MARKED: 4;
   REPLAY_NOT_FREED: 5;
   NO_STALL_FOR_FREE_ENTRIES: 6;
+  DONE_AFTER_SWEEP: 7;
+  OWED_NOT_RELEASED: 8;
 
   -- Input choices of one cycle
   PORT_CHOICES: PAGES + 1;              -- no request, or a page
@@ -45,14 +47,12 @@ type
   Request: record
     valid: boolean;
     page: Page;
-    fresh: boolean;                     -- at the pins after mt_done of an operation that covers the change
   end;
 
   ReplayState: enum { FREE, NEED_LOOKUP, IN_LOOKUP, WAIT_WALK, READY };
   ReplayEntry: record
     state: ReplayState;
     page: Page;
-    fresh: boolean;
     maf: MafIndex;
     version: Version;
   end;
@@ -77,7 +77,7 @@ type
     mask: array[Way] of boolean;        -- sweep
   end;
 
-  MaintState: enum { MT_IDLE, MT_ACCEPTED, MT_WAIT_EMPTY, MT_SWEEP, MT_SWEPT, MT_FINAL };
+  MaintState: enum { MT_IDLE, MT_ACCEPTED, MT_WAIT_EMPTY, MT_SWEEP, MT_SWEPT, MT_ANSWER, MT_FINAL };
 
 var
   -- ports
@@ -86,6 +86,7 @@ var
   stall: array[Port] of boolean;        -- rs_stall in this cycle
   stall_before: array[Port] of boolean; -- rs_stall in the cycle before
   replay: array[Port] of array[ReplayIndex] of ReplayEntry;
+  owed: array[Port] of array[ReplayIndex] of boolean;   -- mt_done waits for the entry to issue
   outstanding: array[Port] of Count;    -- requester side
 
   -- tables
@@ -100,6 +101,7 @@ var
   -- maintenance and page table
   mt_state: MaintState;
   mt_covers_change: boolean;
+  owed_window: 0..2;                    -- cycles in which new replay entries are still owed
   table_version: Version;
   walks_fresh: boolean;
   fresh_required: boolean;
@@ -148,10 +150,11 @@ begin
   request.valid := false;
 end;
 
-procedure answer(port: Port; page: Page; fresh: boolean; version: Version);
+-- Every answer in a cycle after mt_done counts, whenever its request was accepted.
+procedure answer(port: Port; page: Page; version: Version);
 begin
   assert outstanding[port] > 0 "final answer for a request that is not outstanding";
-  assert !fresh | version = page_version(page) "stale translation after mt_done";
+  assert !fresh_required | version = page_version(page) "stale translation after mt_done";
   outstanding[port] := outstanding[port] - 1;
 end;
 
@@ -204,6 +207,27 @@ begin
   return count;
 end;
 
+-- Completion waits for every no-fill walk and for every answer owed since the sweep ended.
+function completion_allowed(): boolean;
+begin
+  if owed_window != 0 then
+    return false;
+  end;
+  for m: MafIndex do
+    if maf[m].state != MAF_FREE & maf[m].nofill then
+      return false;
+    end;
+  end;
+  for p: Port do
+    for e: ReplayIndex do
+      if owed[p][e] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 function live_requests(port: Port): Count;
 var
   count: Count;
@@ -230,6 +254,7 @@ begin
     outstanding[p] := 0;
     for e: ReplayIndex do
       free_replay(p, e);
+      owed[p][e] := false;
     end;
   end;
   for i: UtlbIndex do
@@ -247,6 +272,7 @@ begin
   clear_op(m2);
   mt_state := MT_IDLE;
   undefine mt_covers_change;
+  owed_window := 0;
   table_version := 0;
   walks_fresh := false;
   fresh_required := false;
@@ -292,7 +318,9 @@ ruleset in0: PortChoice; in1: PortChoice; walk: WalkChoice; maint: MaintChoice d
     need: Count;
     choice: PortChoice;
     sweep_done: boolean;
+    done_allowed: boolean;
   begin
+    done_allowed := completion_allowed();
     next_utlb := utlb;
     next_mtlb := mtlb;
     clear_op(next_m1);
@@ -411,7 +439,7 @@ ruleset in0: PortChoice; in1: PortChoice; walk: WalkChoice; maint: MaintChoice d
           end;
         end;
         if hit then
-          answer(p, p0[p].page, p0[p].fresh, version);
+          answer(p, p0[p].page, version);
         else
           next_p1[p] := p0[p];
         end;
@@ -420,9 +448,12 @@ ruleset in0: PortChoice; in1: PortChoice; walk: WalkChoice; maint: MaintChoice d
         if replay[p][e].state = READY then
           if !issued & !p0[p].valid then
             issued := true;
-            answer(p, replay[p][e].page, replay[p][e].fresh, replay[p][e].version);
+            answer(p, replay[p][e].page, replay[p][e].version);
             if FAULT != REPLAY_NOT_FREED then
               free_replay(p, e);
+            end;
+            if FAULT != OWED_NOT_RELEASED then
+              owed[p][e] := false;
             end;
           else
             ready_waiting[p] := true;
@@ -554,7 +585,9 @@ ruleset in0: PortChoice; in1: PortChoice; walk: WalkChoice; maint: MaintChoice d
         end;
         assert found "replay queue overflow";
         replay[p][slot_entry].page := p1[p].page;
-        replay[p][slot_entry].fresh := p1[p].fresh;
+        if owed_window != 0 then
+          owed[p][slot_entry] := true;
+        end;
         if grant_p1 & grant_port = p then
           replay[p][slot_entry].state := IN_LOOKUP;
         else
@@ -572,7 +605,6 @@ ruleset in0: PortChoice; in1: PortChoice; walk: WalkChoice; maint: MaintChoice d
       if choice != 0 then
         next_p0[p].valid := true;
         next_p0[p].page := choice - 1;
-        next_p0[p].fresh := fresh_required & choice - 1 = CHANGED_PAGE;
         outstanding[p] := outstanding[p] + 1;
       end;
 
@@ -593,6 +625,9 @@ ruleset in0: PortChoice; in1: PortChoice; walk: WalkChoice; maint: MaintChoice d
     end;
 
     -- MAINTENANCE
+    if owed_window != 0 then
+      owed_window := owed_window - 1;
+    end;
     if mt_state = MT_ACCEPTED then
       invalidate_utlb(next_utlb);
       mt_state := MT_WAIT_EMPTY;
@@ -604,8 +639,24 @@ ruleset in0: PortChoice; in1: PortChoice; walk: WalkChoice; maint: MaintChoice d
         walks_fresh := true;
       end;
     elsif mt_state = MT_SWEPT then
+      -- Entries live at the end of this cycle are owed, and so are those taken in the next two cycles, which
+      -- hold the requests now in P0 and at the pins.
       invalidate_utlb(next_utlb);
-      mt_state := MT_FINAL;
+      if FAULT = DONE_AFTER_SWEEP then
+        mt_state := MT_FINAL;
+      else
+        for p: Port do
+          for e: ReplayIndex do
+            owed[p][e] := replay[p][e].state != FREE;
+          end;
+        end;
+        owed_window := 2;
+        mt_state := MT_ANSWER;
+      end;
+    elsif mt_state = MT_ANSWER then
+      if done_allowed then
+        mt_state := MT_FINAL;
+      end;
     elsif mt_state = MT_FINAL then
       -- mt_done in this cycle
       if mt_covers_change then
@@ -659,3 +710,6 @@ liveness "every request answered"
   forall p: Port do
     outstanding[p] = 0
   endforall;
+
+liveness "every maintenance operation completes"
+  mt_state = MT_IDLE;

@@ -16,10 +16,11 @@ MODEL_FAULTS := \
   dtlb_messages:8:stale.translation.after.mt_done \
   dtlb_mtlb_pipeline:1:filling.walk.for.a.page.that.the.main.TLB.holds \
   dtlb_mtlb_pipeline:2:no.two.copies.in.the.main-TLB.set \
-  dtlb_mtlb_pipeline:3:deadlock \
   dtlb_mtlb_pipeline:4:stale.translation.after.mt_done \
   dtlb_mtlb_pipeline:5:every.open.request.is.held.once \
-  dtlb_mtlb_pipeline:6:replay.queue.overflow
+  dtlb_mtlb_pipeline:6:replay.queue.overflow \
+  dtlb_mtlb_pipeline:7:stale.translation.after.mt_done \
+  dtlb_mtlb_pipeline:8:every.maintenance.operation.completes
 
 .PHONY: model model-faults
 

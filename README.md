@@ -74,7 +74,6 @@ Open:
   planting faults during development, are not tested either: a port counted as drained without the stall of the
   previous cycle matters only for a request in the first stall cycle, and ignoring the no-fill walks in the completion
   rule is hidden because every no-fill walk also holds an owed request.
-- The pipeline Murphi model keeps the base revision's completion rule; only the message model checks the final one.
 - The macros have a typical timing view only, so their paths and power are estimates.
 - The base revision has about 41,900 cells against the planned 48,000, with the micro-TLB at its 20-entry maximum, and
   the final revision 46,000 against about 52,000. No logic is added to reach a size.
