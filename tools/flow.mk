@@ -30,6 +30,8 @@ flow_eco = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_e
 flow_final = $(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(FLOW) do-gds
 flow_views = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
   VIEWS_DIR=$(abspath $(VIEWS_DIR))
+flow_route_map = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/global_route_map.tcl RUN_LOG_NAME_STEM=route_map \
+  MAP_DIR=$(abspath $(MAP_DIR))
 flow_checks = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/placement_checks.tcl RUN_LOG_NAME_STEM=checks_$(1)_$(2) CHECK_STAGE=$(1) CHECK_MODE=$(2)
 
 # Messages in the flow's logs that the placement checks must not miss.
