@@ -211,7 +211,8 @@ ci-early: $(STAMPS)/$(CHECK_STAGE)
 MACRO_MASTERS = fakeram_256x128 fakeram7_128x64
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BASE_BUILD_DIR=$(BUILD_DIR)
 FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order flow-checks check \
-  equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture
+  equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture \
+  properties properties-bad-input properties-planted congestion-map
 .PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
   $(addprefix final-,$(FINAL_GOALS))
 
@@ -240,7 +241,9 @@ $(FROZEN_FLOORPLAN): FORCE
 frozen-floorplan: $(FROZEN_FLOORPLAN)
 
 FLOORPLAN_INPUTS = flow/floorplan_frozen.tcl $(FROZEN_FLOORPLAN)
-FLOW += FLOORPLAN_DEF=$(abspath $(FROZEN_FLOORPLAN)) DIE_AREA= CORE_AREA= FOOTPRINT_TCL=$(CURDIR)/flow/floorplan_frozen.tcl
+FLOW += FLOORPLAN_DEF=$(abspath $(FROZEN_FLOORPLAN)) DIE_AREA= CORE_AREA= FOOTPRINT_TCL=$(CURDIR)/flow/floorplan_frozen.tcl \
+  FASTROUTE_TCL=$(CURDIR)/flow/fastroute_final.tcl
+PLAN_SETTINGS += flow/fastroute_final.tcl
 $(STAMPS)/2_1_floorplan: $(FROZEN_FLOORPLAN)
 
 # Sign-off and the own checks read the patched testbench, and the outline's utilization is still that of the base netlist.
@@ -300,14 +303,29 @@ compare-bad-input:
 -include model/model.mk
 include scripts/checks.mk
 
+# CONGESTION MAP
+# The routing stage's first global-route pass, run again on the clock-tree database with the same settings, and its
+# overflowed edges drawn over the floorplan by layer.
+MAP_DIR = $(BUILD_DIR)/congestion
+
+.PHONY: congestion-map
+congestion-map: $(STAMPS)/4_1_cts
+	rm -rf $(MAP_DIR) && mkdir -p $(MAP_DIR)
+	$(flow_route_map) > $(MAP_DIR)/route.log 2>&1
+	python3 scripts/congestion_map.py --def $(FLOW_RESULTS)/4_cts.def \
+	  --lef $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) --report $(MAP_DIR)/congestion.rpt \
+	  --segments $(MAP_DIR)/segments.txt -o $(MAP_DIR)/congestion_map.png
+
 # PICTURE
 # doc/layout.png is generated from the final layout by this target and committed with it.
-layout_picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
-  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+PICTURE_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+layout_picture = python3 scripts/layout_picture.py --def $(1) --lef $(PICTURE_LEFS) -o $(2) --width $(3) \
+  > $(BUILD_DIR)/picture.log 2>&1
 
 .PHONY: picture
 picture: $(STAMPS)/6_final
-	$(call layout_picture,$(FINAL_DIR)/dtlb.def,doc/layout.png,640)
+	$(call layout_picture,$(FINAL_DIR)/dtlb.def,doc/layout.png,800)
 
 # SIGN-OFF
 # Rebuilds the layout to GDS and the views from this checkout, then runs the sign-off command and the own checks.

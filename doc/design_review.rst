@@ -206,3 +206,36 @@ were frozen by then.
        ignored, like the descriptors' NS bit, because the result ports
        carry no security state for the PA. That part is listed as open.
      - Bench test table_permissions
+
+Review of the final revision
+----------------------------
+
+The final revision's patch was read against the requirements and the
+specification, with range invalidation, the held register write, the
+completion rule, the stage-1 leaf size and the accumulated table
+restrictions worked through in ordinary operation and at their limits.
+One fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A by-VMID operation is accepted with nothing in flight and its
+       main-TLB sweep starts. A TTBR0 high-half write then reaches the
+       core side, and every port and walk context is empty one cycle
+       after the stalls rise. The commit waits for the main TLB to be
+       idle, which includes its sweep, so both ports stay stalled for 250
+       to 510 cycles with nothing in flight.
+     - Minor
+     - The commit waits for the main TLB's lookups and fills only (none
+       granted, in M1, in M2 or filling), not for its sweep, because a
+       sweep reads no translation register. A miss that still waits for
+       its main-TLB lookup keeps its port from counting as drained, so
+       the commit still follows that lookup.
+     - Bench test regime_write_sweep

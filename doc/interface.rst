@@ -609,7 +609,9 @@ resource. "Free" means that either order can occur and both are correct.
        invalidated by the write, so software that changes the tables of a
        context it keeps follows the write with an invalidation.
    * - A maintenance operation against a held translation-register write
-     - Both go ahead. The sweep and the drain overlap, and neither waits
+     - Both go ahead, and the sweep and the drain overlap. The write
+       waits for the sweep only through a lookup accepted before the hold
+       that still waits for its main-TLB lookup. Otherwise neither waits
        for the other beyond the walks that both wait for.
    * - A write of MEMCTL or of an ERRMEM disable bit against lookups and
        walks
@@ -652,8 +654,11 @@ accepted, their replays, main-TLB lookups and walks carry on to their
 final answers. When nothing is left in flight the write takes effect,
 both halves at once, ``rg_ack`` rises and the stalls fall. Writes of low
 halves, of other registers and all reads are not held. A maintenance
-operation can run during the hold. The hold lasts as long as the slowest
-walk in flight, so its length depends on the L2.
+operation can run during the hold, and its sweep does not lengthen the
+hold by itself. The hold lasts until the last lookup accepted before it
+has its final answer, so its length depends on the L2 through the walks
+in flight. A miss that still waits for its main-TLB lookup when a sweep
+starts keeps the hold until that sweep has ended.
 
 Each lookup is translated with the old values only or with the new values
 only. A lookup accepted before ``rg_req`` rises uses the old values, and

@@ -65,8 +65,8 @@
       "+test=random",
       "+test=va_range,walk_cache_context,table_permissions",
       "+test=stage1_block_inval,range_inval",
-      "+test=done_after_walks",
-      "+test=regime_write"
+      "+test=done_after_walks,split_walk_done,no_fill_window",
+      "+test=regime_write,regime_write_sweep,regime_first_stall,refill_pass"
     ]
   },
   "spec": "doc/interface.rst",

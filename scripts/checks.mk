@@ -113,5 +113,63 @@ else \
 fi
 endef
 
+# BOUND PROPERTIES
+# The final revision's bench runs again on its RTL with tb/dtlb_properties.sv bound into the modules. Every run must
+# pass with no assertion failing. Each planted fault in tests/planted/ must then make some run fail with its own line:
+# the conditions that mutant survivors change, which the properties hold never to arise, and the faults that the
+# directed tests were written against. Arguments: source folder and output folder.
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
+PROPERTY_SOURCES ?= $(FINAL_SOURCES)
+
+define bench_properties
+rm -rf $(2) && mkdir -p $(2) && status=0 && \
+for run in $(BENCH_RUNS); do \
+  if ( $(call simulate_rtl,$(1),tb/dtlb_properties.sv,+test=$$run,$(abspath $(2))/$$run.log) ) && \
+    grep -q "^BENCH PASS$$" $(2)/$$run.log; then echo "PASS $$run"; \
+  else echo "FAIL $$run"; grep -m 3 "ERROR" $(2)/$$run.log; status=1; fi; \
+done; \
+test $$status = 0
+endef
+
+# Planted fault and the line that it must bring, dots for spaces.
+PLANTED_FAULTS = \
+  m8_early_lookup:walk.allocated.while.the.sequencer.waits.for.the.sweeps \
+  m27_faulted_fill:main-TLB.fill.written.from.a.faulted.walk \
+  m31_refill_ns:refill.against.a.pass \
+  queue_threshold:replay-queue.entry.7.in.use \
+  m96_no_overwrite:main-TLB.lookup.hit.ways \
+  m100_compare_read:walk-cache.macro.enabled.in.the.compare.cycle \
+  m109_wait_not_live:descriptor.request.waiting.with.every.walk.context.free \
+  window_not_applied:no-fill.window \
+  drained_no_stall_seen:first.stall.cycle \
+  done_without_no_fill:descriptor.reads.of.walks.from.before.the.operation.outstanding \
+  f1_sweep_wait:with.nothing.in.flight.and.fell.in.cycle
+
+define planted_fault
+rm -rf $(CHECKS_DIR)/planted/$(1) && mkdir -p $(CHECKS_DIR)/planted/$(1) && \
+cp -r $(PROPERTY_SOURCES)/rtl $(PROPERTY_SOURCES)/tb $(CHECKS_DIR)/planted/$(1)/ && \
+patch -p1 -s --no-backup-if-mismatch -d $(CHECKS_DIR)/planted/$(1) < tests/planted/$(1).patch && \
+$(call expect_failure,planted_$(1),$(call bench_properties,$(abspath $(CHECKS_DIR)/planted/$(1)),$(CHECKS_DIR)/planted/$(1)/runs),$(2))
+endef
+
+.PHONY: properties properties-bad-input properties-planted
+properties:
+	@$(call bench_properties,$(abspath $(PROPERTY_SOURCES)),$(CHECKS_DIR)/properties) || { echo "bound properties failed, see $(CHECKS_DIR)/properties"; exit 1; }
+
+properties-bad-input:
+	@$(call planted_fault,queue_threshold,replay-queue.entry.7.in.use)
+
+properties-planted:
+	@status=0; \
+	for fault in $(PLANTED_FAULTS); do \
+	  name=$${fault%%:*}; line=$${fault#*:}; \
+	  $(MAKE) --no-print-directory planted-fault PLANTED=$$name PLANTED_LINE=$$line || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: planted-fault
+planted-fault:
+	@$(call planted_fault,$(PLANTED),$(PLANTED_LINE))
+
 signoff-checks: scan-sim xsim check-targets
 signoff-checks-bad-input: scan-sim-bad-input xsim-bad-input check-targets-bad-input
