@@ -32,6 +32,8 @@ flow_views = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_
   VIEWS_DIR=$(abspath $(VIEWS_DIR))
 flow_route_map = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/global_route_map.tcl RUN_LOG_NAME_STEM=route_map \
   MAP_DIR=$(abspath $(MAP_DIR))
+flow_constraints = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_constraints.tcl RUN_LOG_NAME_STEM=views_sdc_$(1) CORNERS=slow \
+  VIEW_MODE=$(1) VIEWS_DIR=$(abspath $(VIEWS_DIR))
 flow_checks = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/placement_checks.tcl RUN_LOG_NAME_STEM=checks_$(1)_$(2) CHECK_STAGE=$(1) CHECK_MODE=$(2)
 
 # Messages in the flow's logs that the placement checks must not miss.
