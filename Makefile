@@ -127,15 +127,90 @@ $(STAMPS)/6_final: $(STAMPS)/5_4_eco FORCE
 final: $(STAMPS)/6_final
 
 # HAND-OFF VIEWS
-# Each corner's timing model and parasitics come from a session that has only that corner loaded.
+# Each corner's timing model and parasitics come from a session that has only that corner loaded. Each mode's
+# constraints come from a session of their own too, because constraints once read cannot be cleared.
 VIEWS_DIR = $(BUILD_DIR)/views
+write_pin_order = python3 scripts/pin_order.py $(FINAL_DIR)/dtlb.def -o $(VIEWS_DIR)/dtlb_pins.tsv
 
 views: $(STAMPS)/6_final
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	$(call flow_views,slow)
 	$(call flow_views,fast)
+	$(call flow_constraints,func)
+	$(call flow_constraints,shift)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/dtlb.gds
+	$(write_pin_order)
 	ls -l $(VIEWS_DIR)
+
+# VIEW CHECKS
+# Each view is read back once: the abstract and the pin-order file against the routed DEF, each corner's timing model
+# against the netlist timed with that corner's parasitics, and the netlist with each mode's constraints. A timer
+# session fails on any warning, such as an object that a constraint does not find.
+VIEW_CHECKS_DIR = $(CHECKS_DIR)/views
+VIEW_LIBERTY_slow = $(SLOW_LIBERTY) $(MACRO_LIBERTY)
+VIEW_LIBERTY_fast = $(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(MACRO_LIBERTY)
+
+# Ports of every interface: west lookup, east result, north walk and maintenance, and south register. Only the final
+# revision reads mt_operand[40].
+VIEW_PORTS = lk0_valid lk0_va[47] lk1_asid[0] lk1_va[12] rs0_valid rs0_pa[20] rs1_fault rs1_pa[47] \
+  wk_rsp_valid wk_rsp_data[0] wk_req_valid wk_req_addr[47] mt_valid mt_operand[0] mt_operand[40] mt_done mt_ready \
+  rg_req rg_wdata[31] rg_ack rg_rdata[0]
+
+# The model rounds to 0.01 ps, and the outputs' 5 fF load falls between two points of its tables. The tolerance (ps)
+# stays at a quarter of the hold uncertainty.
+VIEW_TOLERANCE = 2
+
+# Runs a timer session, and fails on an error or on any warning. Arguments: script, log and settings.
+define timer_session
+( $(3) sta -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1; status=$$?; \
+  grep "^Warning\|^Error\|^FAIL" $(2) | head -n 20; \
+  if [ $$status -ne 0 ] || grep -q "^Warning\|^Error\|^FAIL" $(2); then echo "FAIL $(1), see $(2)"; exit 1; fi; \
+  tail -n 1 $(2) )
+endef
+
+view_timing = $(call timer_session,scripts/view_timing.tcl,$(VIEW_CHECKS_DIR)/timing_$(1).log,VIEWS_DIR=$(VIEWS_DIR) \
+  VIEW_CORNER=$(1) VIEW_LIBERTY='$(VIEW_LIBERTY_$(1))' VIEW_SDC=constraints/dtlb_func.sdc VIEW_PORTS='$(VIEW_PORTS)' \
+  VIEW_ARCS=$(VIEW_CHECKS_DIR)/arcs_$(1).tsv) && \
+  python3 scripts/check_view_timing.py --liberty $(VIEWS_DIR)/dtlb_$(1).lib --arcs $(VIEW_CHECKS_DIR)/arcs_$(1).tsv \
+  --tolerance $(VIEW_TOLERANCE) --results $(VIEW_CHECKS_DIR)/arcs_$(1)_compared.tsv
+view_constraints = $(call timer_session,scripts/view_constraints.tcl,$(2),VIEW_LIBERTY='$(VIEW_LIBERTY_slow)' \
+  VIEW_NETLIST=$(1) VIEW_SDC=$(3))
+
+.PHONY: views-check views-check-pins views-check-timing views-check-constraints views-check-bad-input
+views-check:
+	@status=0; for check in pins timing constraints; do $(MAKE) --no-print-directory views-check-$$check || status=1; done; \
+	exit $$status
+
+views-check-pins:
+	python3 scripts/check_view_pins.py --def $(FINAL_DIR)/dtlb.def --lef $(VIEWS_DIR)/dtlb.lef --pins $(VIEWS_DIR)/dtlb_pins.tsv
+
+views-check-timing:
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	@status=0; \
+	$(call view_timing,slow) || status=1; \
+	$(call view_timing,fast) || status=1; \
+	exit $$status
+
+views-check-constraints:
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	@status=0; \
+	$(call view_constraints,$(VIEWS_DIR)/dtlb.v,$(VIEW_CHECKS_DIR)/constraints_func.log,$(VIEWS_DIR)/dtlb_func.sdc) || status=1; \
+	$(call view_constraints,$(VIEWS_DIR)/dtlb.v,$(VIEW_CHECKS_DIR)/constraints_shift.log,$(VIEWS_DIR)/dtlb_shift.sdc) || status=1; \
+	exit $$status
+
+# The checks must reject an abstract with one output on the wrong layer and edge, a pin-order file with a stale
+# position, a fast timing model that carries the slow corner's early clock-to-output times (cut from the base
+# revision's views, beside the arcs measured on its netlist), and constraints that name a port the netlist lacks.
+bad_view_constraints = $(call view_constraints,tests/cases/views_bad.v,$(CHECKS_DIR)/bad/views.log,tests/cases/views_bad.sdc)
+
+views-check-bad-input:
+	@$(call expect_failure,view_pins,python3 scripts/check_view_pins.py --def tests/cases/compare_base.def \
+	  --lef tests/cases/views_bad.lef --pins tests/cases/views_bad_pins.tsv,^FAIL pin rs0_pa\[3\]: on the north edge) && \
+	grep -q "^FAIL pin-order file: west 0 lk0_va\[3\]" $(CHECKS_DIR)/bad/view_pins.log || \
+	{ echo "view_pins missed the stale pin-order row"; exit 1; }
+	@$(call expect_failure,view_timing,python3 scripts/check_view_timing.py --liberty tests/cases/views_bad_fast.lib \
+	  --arcs tests/cases/views_bad_fast.tsv --tolerance $(VIEW_TOLERANCE),^FAIL rs0_pa\[20\] min rise at 0 ps)
+	@$(call expect_failure,view_constraints,$(bad_view_constraints),port 'rst_n' not found)
 
 STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
@@ -197,7 +272,7 @@ ci: base-ci final-ci
 
 base-ci:
 	$(MAKE) --no-print-directory ci-signoff CI_CHECKS=$(BASE_CI_CHECKS)
-	$(MAKE) --no-print-directory flow-checks check check-bad-input
+	$(MAKE) --no-print-directory flow-checks check check-bad-input views-check-bad-input
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci
@@ -210,7 +285,7 @@ ci-early: $(STAMPS)/$(CHECK_STAGE)
 # blockages) is read from the base revision's routed DEF, and nothing of it is computed again.
 MACRO_MASTERS = fakeram_256x128 fakeram7_128x64
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BASE_BUILD_DIR=$(BUILD_DIR)
-FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order flow-checks check \
+FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order views-check flow-checks check \
   equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture \
   properties properties-bad-input properties-planted congestion-map
 .PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
@@ -242,8 +317,8 @@ frozen-floorplan: $(FROZEN_FLOORPLAN)
 
 FLOORPLAN_INPUTS = flow/floorplan_frozen.tcl $(FROZEN_FLOORPLAN)
 FLOW += FLOORPLAN_DEF=$(abspath $(FROZEN_FLOORPLAN)) DIE_AREA= CORE_AREA= FOOTPRINT_TCL=$(CURDIR)/flow/floorplan_frozen.tcl \
-  FASTROUTE_TCL=$(CURDIR)/flow/fastroute_final.tcl
-PLAN_SETTINGS += flow/fastroute_final.tcl
+  FASTROUTE_TCL=$(CURDIR)/flow/fastroute_final.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_final.tcl
+PLAN_SETTINGS += flow/fastroute_final.tcl flow/global_route_final.tcl
 $(STAMPS)/2_1_floorplan: $(FROZEN_FLOORPLAN)
 
 # Sign-off and the own checks read the patched testbench, and the outline's utilization is still that of the base netlist.
@@ -260,7 +335,7 @@ compare: $(STAMPS)/6_final
 compare-placed: $(STAMPS)/$(CHECK_STAGE)
 	python3 scripts/compare_def.py $(FROZEN_DEF) $(FLOW_RESULTS)/$(CHECK_STAGE).def --macros $(MACRO_MASTERS)
 
-signoff-checks: compare
+signoff-checks: compare views-check properties properties-planted
 signoff-run: pin-order
 else
 $(addprefix final-,$(FINAL_GOALS)): final-%:
@@ -282,11 +357,13 @@ final-ci: $(STAMPS)/$(CHECK_STAGE) compare-bad-input
 	$(FINAL_CI_MAKE) ci-flow
 	$(FINAL_CI_MAKE) compare-placed
 	$(FINAL_CI_MAKE) ci-early
+	$(FINAL_CI_MAKE) properties properties-bad-input
 endif
 
-# The pin-order file lists the signal pins of the final layout edge by edge.
-pin-order: views
-	python3 scripts/pin_order.py $(FINAL_DIR)/dtlb.def -o $(VIEWS_DIR)/dtlb_pins.tsv
+# The pin-order file lists the signal pins of the final layout edge by edge. The views write it too.
+pin-order: $(STAMPS)/6_final
+	@mkdir -p $(VIEWS_DIR)
+	$(write_pin_order)
 
 # The comparison must reject a DEF pair in which one pin has moved.
 compare-bad-input:

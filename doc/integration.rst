@@ -139,9 +139,21 @@ File                   Contents
 ``dtlb_slow.spef``     parasitics, extracted for the slow corner
 ``dtlb_fast.spef``     parasitics, extracted for the fast corner
 ``dtlb.v``             netlist without physical-only cells
-``dtlb.sdc``           functional constraints
+``dtlb_func.sdc``      functional constraints
+``dtlb_shift.sdc``     scan shift constraints
 ``dtlb_pins.tsv``      pin-order file
 =====================  ==============================================
+
+The constraints are those of ``constraints/``, written out on the routed
+netlist, so the port budgets name the register at the mean clock arrival
+(``-reference_pin``) and need no script of ours. The timing models have no
+driving cell at the inputs, because the top adds its own driver. Their setup
+and hold arcs hold the block's 5% derates already, while their
+clock-to-output arcs have none and take the derates of the top.
+``make final-views-check`` reads the views back: the abstract and the
+pin-order file against the routed DEF, each timing model against the
+netlist timed with its corner's parasitics, and the netlist with the
+constraints of both modes.
 
 The pin-order file is written from the routed DEF by
 ``scripts/pin_order.py``. It has one row for each signal pin: the edge,

@@ -32,11 +32,9 @@ write_timing_model -library_name dtlb_$view_corner $views/dtlb_$view_corner.lib
 report_worst_slack -max
 report_worst_slack -min
 
-# LAYOUT VIEWS AND CONSTRAINTS
+# LAYOUT VIEWS
 # These do not depend on the corner and are written once, from the slow session.
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/dtlb.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/dtlb.v
-  read_sdc $::env(FUNCTIONAL_SDC)
-  write_sdc -no_timestamp $views/dtlb.sdc
 }

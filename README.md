@@ -98,14 +98,15 @@ Open:
 ## Use
 
 The project needs the tools listed in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD,
-Verilator, KLayout, Python 3, and the `signoff` command, which is the project's sign-off and is not part of this
-repository. `make model` also needs Rumur.
+OpenSTA, Verilator, KLayout, Python 3, and the `signoff` command, which is the project's sign-off and is not part of
+this repository. `make model` also needs Rumur.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: for the final revision, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the DEF comparison and the equivalence proof, and the early sign-off of the placed layout; for the frozen base revision, lock, design, bench and coverage, and its placement with the placement and floorplan checks |
-| `make views` | synthesis to GDS, and the hand-off views in `build/views/` (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC) |
-| `make final-views` | the same for the final revision in `build/final/views/`, with the pin-order file `dtlb_pins.tsv` |
+| `make views` | synthesis to GDS, and the hand-off views in `build/views/` (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode, pin-order file `dtlb_pins.tsv`) |
+| `make final-views` | the same for the final revision in `build/final/views/` |
+| `make final-views-check` | reads the final revision's views back (`make views-check` for the base revision's) |
 | `make final-compare` | the outline, every pin and every macro of the final revision's routed DEF against the base revision's |
 | `make signoff` | both revisions from a clean checkout, each followed by the sign-off command and the own checks |
 | `make signoff-checks` | scan shift simulation, four-state reset simulation and the target checks, on the latest layout (`make final-signoff-checks` adds the DEF comparison for the final revision) |
