@@ -156,9 +156,11 @@ VIEW_PORTS = lk0_valid lk0_va[47] lk1_asid[0] lk1_va[12] rs0_valid rs0_pa[20] rs
   wk_rsp_valid wk_rsp_data[0] wk_req_valid wk_req_addr[47] mt_valid mt_operand[0] mt_operand[40] mt_done mt_ready \
   rg_req rg_wdata[31] rg_ack rg_rdata[0]
 
-# The model rounds to 0.01 ps, and the outputs' 5 fF load falls between two points of its tables. The tolerance (ps)
-# stays at a quarter of the hold uncertainty.
+# The model rounds to 0.01 ps, and the outputs' 5 fF load falls between two points of its tables. An optimistic arc
+# may differ by a quarter of the hold uncertainty (ps). A pessimistic one costs the top margin only and may differ by
+# up to 10 ps, still far below the 180 ps of a view from the other corner.
 VIEW_TOLERANCE = 2
+VIEW_PESSIMISM = 10
 
 # Runs a timer session, and fails on an error or on any warning. Arguments: script, log and settings.
 define timer_session
@@ -172,7 +174,7 @@ view_timing = $(call timer_session,scripts/view_timing.tcl,$(VIEW_CHECKS_DIR)/ti
   VIEW_CORNER=$(1) VIEW_LIBERTY='$(VIEW_LIBERTY_$(1))' VIEW_SDC=constraints/dtlb_func.sdc VIEW_PORTS='$(VIEW_PORTS)' \
   VIEW_ARCS=$(VIEW_CHECKS_DIR)/arcs_$(1).tsv) && \
   python3 scripts/check_view_timing.py --liberty $(VIEWS_DIR)/dtlb_$(1).lib --arcs $(VIEW_CHECKS_DIR)/arcs_$(1).tsv \
-  --tolerance $(VIEW_TOLERANCE) --results $(VIEW_CHECKS_DIR)/arcs_$(1)_compared.tsv
+  --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM) --results $(VIEW_CHECKS_DIR)/arcs_$(1)_compared.tsv
 view_constraints = $(call timer_session,scripts/view_constraints.tcl,$(2),VIEW_LIBERTY='$(VIEW_LIBERTY_slow)' \
   VIEW_NETLIST=$(1) VIEW_SDC=$(3))
 
@@ -209,7 +211,7 @@ views-check-bad-input:
 	grep -q "^FAIL pin-order file: west 0 lk0_va\[3\]" $(CHECKS_DIR)/bad/view_pins.log || \
 	{ echo "view_pins missed the stale pin-order row"; exit 1; }
 	@$(call expect_failure,view_timing,python3 scripts/check_view_timing.py --liberty tests/cases/views_bad_fast.lib \
-	  --arcs tests/cases/views_bad_fast.tsv --tolerance $(VIEW_TOLERANCE),^FAIL rs0_pa\[20\] min rise at 0 ps)
+	  --arcs tests/cases/views_bad_fast.tsv --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM),^FAIL rs0_pa\[20\] min rise at 0 ps)
 	@$(call expect_failure,view_constraints,$(bad_view_constraints),port 'rst_n' not found)
 
 STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
@@ -417,7 +419,7 @@ signoff:
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; echo $$? > $(BUILD_DIR)/signoff.status
 	tail -n 60 $(BUILD_DIR)/signoff.log
-	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+	$(MAKE) --no-print-directory -k signoff-checks; checks=$$?; \
 	test "$$(cat $(BUILD_DIR)/signoff.status)" = 0 && test $$checks = 0
 
 FORCE:

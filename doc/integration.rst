@@ -123,37 +123,95 @@ to ``rst_n`` and ``reg_rst_n`` directly. Shift runs at 100 MHz on both
 clock pins. In functional mode both controls are held low. The chain
 lengths are in the run records under runs/.
 
-Views
------
+Hand-off
+--------
 
-The final revision is handed over from ``make final-views``, which writes
-into ``build/final/views/``:
+The final revision is handed over as release 1.0. ``make final-views``
+writes its views into ``build/final/views/``, and ``make
+final-views-check`` reads them back:
 
-=====================  ==============================================
-File                   Contents
-=====================  ==============================================
-``dtlb.gds``           layout, with the macros' views merged
-``dtlb.lef``           abstract, with the pins and the M9 supply straps
-``dtlb_slow.lib``      timing model at SS, 0.63 V, 100 C
-``dtlb_fast.lib``      timing model at FF
-``dtlb_slow.spef``     parasitics, extracted for the slow corner
-``dtlb_fast.spef``     parasitics, extracted for the fast corner
-``dtlb.v``             netlist without physical-only cells
-``dtlb_func.sdc``      functional constraints
-``dtlb_shift.sdc``     scan shift constraints
-``dtlb_pins.tsv``      pin-order file
-=====================  ==============================================
+=====================  ==============================================  =================================================
+File                   Contents                                        Used at the top for
+=====================  ==============================================  =================================================
+``dtlb.lef``           abstract, with the pins and the M9 supply       floorplan, power grid, placement and routing
+                       straps
+``dtlb.gds``           layout, with the macros' views merged           the GDS merge, DRC and LVS
+``dtlb_slow.lib``      timing model at SS, 0.63 V, 100 C               setup, and synthesis of the neighbours
+``dtlb_fast.lib``      timing model at FF, 0.77 V, 0 C                 hold
+``dtlb.v``             netlist without physical-only cells             flat timing, gate-level simulation, LVS
+``dtlb_slow.spef``     parasitics, extracted for the slow corner       flat timing at SS, with the netlist
+``dtlb_fast.spef``     parasitics, extracted for the fast corner       flat timing at FF, with the netlist
+``dtlb_func.sdc``      functional constraints                          budgets and checks of the block in flat timing
+``dtlb_shift.sdc``     scan shift constraints                          the same in the shift mode
+``dtlb_pins.tsv``      pin-order file                                  pin assignment of the neighbours
+=====================  ==============================================  =================================================
 
-The constraints are those of ``constraints/``, written out on the routed
-netlist, so the port budgets name the register at the mean clock arrival
-(``-reference_pin``) and need no script of ours. The timing models have no
-driving cell at the inputs, because the top adds its own driver. Their setup
-and hold arcs hold the block's 5% derates already, while their
-clock-to-output arcs have none and take the derates of the top.
-``make final-views-check`` reads the views back: the abstract and the
-pin-order file against the routed DEF, each timing model against the
-netlist timed with its corner's parasitics, and the netlist with the
-constraints of both modes.
+The read-back compares the abstract and the pin-order file with the
+routed DEF, each timing model with the netlist timed with its corner's
+parasitics in a session that has only that corner loaded, and loads the
+netlist with the constraints of each mode, failing on any warning.
+
+Constraints and corners
+-----------------------
+
+The block is timed in two modes. The functional mode (``dtlb_func.sdc``)
+has ``clk`` at 1.111 ns and ``reg_clk`` at 10 ns, asynchronous to each
+other, with ``scan_en`` and ``scan_mode`` held at 0. The shift mode
+(``dtlb_shift.sdc``) runs both clock pins at 10 ns with ``scan_en`` and
+``scan_mode`` at 1. The constraints are those of ``constraints/``,
+written out on the routed netlist, so the port budgets name the register
+at the mean clock arrival (``-reference_pin``) and need no script of
+ours. Setup is closed at SS and hold at FF, with 5% OCV, 35 ps of setup
+and 8 ps of hold uncertainty.
+
+The timing models have no driving cell at the inputs, because the top
+adds its own driver. Their setup and hold arcs hold the block's 5%
+derates already, while their clock-to-output arcs have none and take the
+derates of the top. In run final-4 the models were within 4.71 ps at SS
+and 2.53 ps at FF of the netlist at 21 ports of all four interfaces. Every
+difference beyond 2 ps is pessimistic, a larger hold requirement at
+``mt_valid``.
+
+Power and IR drop
+-----------------
+
+The block's static IR drop in run final-4 is 1.44% of the supply
+(10.1 mV) on VDD and 0.93% on VSS, with ideal supplies at its own M9
+straps, against the 3% per rail that the specification allows. The top's
+grid and bumps can therefore take up to 1.56% of the supply on VDD, about
+11 mV at TT, before the limit is reached at the block's cells. The
+workload run of the bench gives 53.0 mW at TT, 48.6 mW of it in the
+macros. The macros have a typical view only, so both figures are
+estimates.
+
+Hold margin
+-----------
+
+The block is closed with a hold margin of 5 ps in the flow, on top of the
+8 ps hold uncertainty, and its worst hold slack at FF in sign-off is
++6.9 ps in both modes. A top that times the block flat, with its netlist
+and SPEF under the top's own tree and derates, can see the block's
+internal hold paths a few picoseconds worse than the block alone. That
+margin is what the block leaves for it. We have not run flat timing at a
+top, so the top should check hold flat with ``dtlb.v`` and
+``dtlb_fast.spef`` rather than rely on the timing model alone.
+
+Functional limits
+-----------------
+
+Two limits of the final revision stay open, and the core must keep to
+them:
+
+* The lookup ports carry VA[47:0] only, so the block serves two 47-bit
+  halves. Software must program TCR.T0SZ and TCR.T1SZ to 17 or more, and
+  the core must fault every non-canonical address itself, whose bits 63 to
+  47 are not all equal, before it reaches the lookup ports. VA[47] then
+  selects TTBR0 or TTBR1.
+* The descriptors' NS and NSTable bits are ignored, and the result ports
+  carry no security state for the PA. Secure software must not map
+  non-secure memory through secure tables, because the block returns such
+  a PA without its NS bit, and the core treats every PA as being in the
+  security state of its request.
 
 The pin-order file is written from the routed DEF by
 ``scripts/pin_order.py``. It has one row for each signal pin: the edge,

@@ -947,7 +947,10 @@ lookups and walk-cache probes. Maintenance sweeps do not check them.
 
 An error is thus corrected by a new lookup or walk, and the request is
 answered correctly. Normal traffic does not make a multiple match, because
-a new translation overwrites any entry that overlaps it.
+a new translation overwrites the entry that overlaps it. In the main TLB
+that is the lowest overlapping way of the set, so two overlapping ways can
+only arise from tables changed without an invalidation, and the multiple
+match then removes both.
 
 Error log
 ~~~~~~~~~

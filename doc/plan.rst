@@ -406,9 +406,9 @@ Range invalidation
 
 Synthesis gives the range logic about 4,000 cells (about 3,100 in the
 micro-TLB, 150 an entry, 480 in the main TLB and 490 in the sequencer).
-With the other fixes the final netlist has 45,992 cells, 9.7% more than
+With the other fixes the final netlist had 45,992 cells, 9.7% more than
 the base netlist's 41,943, against the 8% that the requirements
-estimate.
+estimate, and 46,641 after the fix of finding F1.
 
 Completion and held writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,3 +426,19 @@ Completion and held writes
 * The accumulated APTable of each walk and of its buffered answer are
   kept in registers beside the walk contexts, so the walk context itself
   is unchanged.
+
+Layout
+~~~~~~
+
+The final revision's 4,700 extra cells sit in the same core, at 58.5%
+utilization against the base revision's 56.1%. Its east-west traffic
+north of the main-TLB macros, where the micro-TLB's two halves and the
+read data from channels A and B cross, overflowed global routing in the
+columns of the grid's via stacks. Three settings of its own clear that
+without touching outline, pins, macros or grid:
+
+* M6 holds back nothing in global routing, because its only
+  obstructions are the stacks, which the router counts already.
+* Four boxes north of the macros hold cells to 35% density, between the
+  tap columns.
+* One more incremental global route follows the repairs.

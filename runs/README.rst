@@ -142,12 +142,90 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 45,992 (56,385 routed)
      - 6,709
      - 58.7%
+   * - layout-1
+     - before 23d6be5
+     - detailed placement failed (DPL-0033, taps under a partial blockage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45,992
+     - 6,709
+     - n/a
+   * - layout-2
+     - before 23d6be5
+     - global route, soft blockages over two strap columns (final revision)
+     - +55.6
+     - 0
+     - n/a
+     - 19
+     - n/a
+     - 45,992
+     - 6,709
+     - n/a
+   * - layout-3
+     - before 23d6be5
+     - global route, two boxes at 35% density
+     - +49.5
+     - 0
+     - n/a
+     - 6
+     - n/a
+     - 45,992
+     - 6,709
+     - n/a
+   * - layout-4
+     - before 23d6be5
+     - global route, four boxes at 35% between the tap columns
+     - +55.4
+     - 0
+     - n/a
+     - 12
+     - n/a
+     - 45,992
+     - 6,709
+     - n/a
+   * - layout-5
+     - before 23d6be5
+     - global route, west box as tall as the band
+     - +50.5
+     - 0
+     - n/a
+     - 4
+     - n/a
+     - 45,992
+     - 6,709
+     - n/a
+   * - layout-6
+     - before 23d6be5
+     - global route, a fourth box above way 2
+     - +65.6
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 45,992
+     - 6,709
+     - n/a
+   * - final-4
+     - 23d6be5
+     - routed, ECO, final, views, sign-off (final revision, own global-route settings)
+     - +73.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 46,633 (56,782 routed)
+     - 6,757
+     - 58.5%
 
-The route runs' overflow is that of the first global route pass. It is local to the north-west corner of main-TLB way 1,
-where the read-data pins meet channel A, and it routed with no violation each time. Setup and hold of the route runs are
+The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
+north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
+own settings at global route, and run final-4 has none (runs/route-overflow.rst). Setup and hold of the route runs are
 the flow's own single-corner reports with extracted parasitics (setup at SS, hold at FF). Those of the freeze runs are
 the sign-off command's, as are those of the final runs. runs/signoff.csv holds the figures of run freeze-2 (rows
-``dtlb``) and of run final-2 (rows ``dtlb-final``), written by the sign-off command. The final revision's utilization
+``dtlb``) and of run final-4 (rows ``dtlb-final``), written by the sign-off command. The final revision's utilization
 counts its routed cells over the frozen core, which was sized from the base netlist.
 
 Records
@@ -161,3 +239,4 @@ Records
 - `mutants <mutants.rst>`_: the mutants that the bench first missed, and the survivors left.
 - `review-cases <review-cases.rst>`_: the second review's directed tests on the base and the final RTL.
 - `final <final.rst>`_: the final revision in the frozen outline, and its sign-off runs.
+- `route-overflow <route-overflow.rst>`_: the final revision's global-route overflow, located and removed.

@@ -29,3 +29,55 @@ Mutant  Change                                     Reason
 105     port 1 replay queue takes another free     Any free entry serves, and the order of final answers is free.
         entry
 ======  =========================================  =============================================================
+
+Final revision
+--------------
+
+The final revision's mutant run draws the same 30 and 20 mutants over its own RTL. Run final-3 left eight survivors.
+Since commit c523c06 each has a test at the pins that kills it or a proof that the condition it changes never arises:
+an assertion in ``tb/dtlb_properties.sv``, bound into the RTL for ``make final-properties`` (all 12 bench runs, no
+assertion fails), which fails on a planted fault that brings the condition about (``make final-properties-planted``,
+patches in ``tests/planted/``). The bind file stays out of the sign-off's bench, which also runs on netlists.
+
+======  ==========================================  ========================================  ==========================
+Mutant  Change                                      Test, or what the assertion holds         Planted fault, and its line
+======  ==========================================  ========================================  ==========================
+8       ``maf_no_fill_window`` held at 0 once the   no walk is allocated while the            ``m8_early_lookup``: walk
+        sweeps run                                  sequencer waits for the sweeps            allocated while the
+                                                                                              sequencer waits
+27      a walk-context bit held at 1 after an       a faulted walk is never stepped again     ``m27_faulted_fill``:
+        aborted read                                and never written to either TLB, the      main-TLB fill written from
+                                                    only readers of that bit                  a faulted walk
+31      the security state ignored when a refill    killed by test ``refill_pass``            ``m31_refill_ns`` (the
+        meets a micro-TLB pass                                                                mutant itself)
+92      port 0 replay-queue page compare of entry   an allocation always finds two free       ``queue_threshold``:
+        7 held at 1                                 entries and takes the lowest, so entry    replay-queue entry 7 in
+                                                    7 is never used (peak 7 of 8)             use
+96      multiple-match detection off                no main-TLB lookup hits two ways          ``m96_no_overwrite``:
+                                                                                              lookup hit ways 0110
+100     walk-cache data address in a sweep's        no walk-cache macro is enabled in the     ``m100_compare_read``
+        compare cycle                               compare cycle of a sweep
+108     port 1 replay queue skips entry 3           as for 92: a second free entry always     ``queue_threshold``
+                                                    exists, and which one serves changes
+                                                    only the free order of final answers
+109     a waiting descriptor request left out of    a waiting descriptor request always has   ``m109_wait_not_live``
+        the drained term                            a live walk context
+======  ==========================================  ========================================  ==========================
+
+The mutant run on commit c523c06 (sign-off run final-4) caught 28 of 30 and 15 of 20, with 8, 27, 92, 96, 100, 108
+and 109 left, the survivors of the table above other than 31. The assertion against mutant 8 does not make the mutant
+fail, because the mutant only changes the window during the sweep, in which no walk is allocated. Its check found a
+gap beside it: a walk allocated in the acceptance cycle of an operation, covered by the window term alone. Test
+``no_fill_window`` covers it and fails on ``window_not_applied``.
+
+The two weaknesses found while planting faults earlier now have tests that fail on them. ``regime_first_stall``
+presents a miss in the cycle in which the stalls of a held write rise, and fails on ``drained_no_stall_seen`` (the
+stalls fell in cycle 4188, the answer came in cycle 4236). ``split_walk_done`` makes a no-fill walk that no request
+waits on, which the earlier reasoning held impossible: a second miss to a page that meets the operation's mark cannot
+merge, starts its own walk, and the first miss's walk answers both requests. It fails on ``done_without_no_fill``
+(``mt_done`` with one descriptor read outstanding).
+
+One statement of the specification was stronger than the RTL, found by reading and not tested: a main-TLB fill
+overwrites only the lowest overlapping way, while Parity and multiple match said that a new translation overwrites
+any overlapping entry. Two overlapping ways need the tables to change without an invalidation, so the bench cannot
+reach it. The specification now says what the RTL does.

@@ -22,16 +22,16 @@ dtlb-final,bench_mtlb_lookups_per_cycle,1
 dtlb-final,bench_utlb_hit_latency,3
 dtlb-final,bench_utlb_xlat_per_cycle,2
 dtlb-final,bench_walks_in_flight,8
-dtlb-final,cell_area_um2,8600.49
+dtlb-final,cell_area_um2,8553.23
 dtlb-final,core_area_um2,26901.8
 dtlb-final,die_area_um2,27634.8
 dtlb-final,excepted_endpoints,316
 dtlb-final,exceptions,15
-dtlb-final,hold_slack_ns,0.01002
+dtlb-final,hold_slack_ns,0.006949
 dtlb-final,max_delays_ns,1
 dtlb-final,period_ns,1.111
-dtlb-final,power_mw,53.0352
-dtlb-final,setup_slack_ns,0.112009
-dtlb-final,synth_cells,45984
+dtlb-final,power_mw,52.9715
+dtlb-final,setup_slack_ns,0.073655
+dtlb-final,synth_cells,46633
 dtlb-final,timed_endpoints,40008
-dtlb-final,wire_length_um,676169
+dtlb-final,wire_length_um,659286

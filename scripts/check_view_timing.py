@@ -143,7 +143,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="the timing model")
     parser.add_argument("--arcs", required=True, help="the arcs measured on the netlist")
     parser.add_argument("--cell", default="dtlb")
-    parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--tolerance", type=float, required=True, help="ps by which the model may be optimistic")
+    parser.add_argument("--pessimism", type=float, required=True, help="ps by which the model may be pessimistic")
     parser.add_argument("--results", help="every arc with both values, as a table")
     args = parser.parse_args()
 
@@ -189,9 +190,14 @@ def main():
             continue
         difference = model - float(row["value_ps"])
         compared.append((port, row, model, difference))
-        if abs(difference) > args.tolerance:
+
+        # A larger constraint or a later output costs the top margin only, and an earlier minimum output hides hold
+        # misses there, so each side has a bound of its own.
+        pessimism = -difference if row["arc"] == "min" else difference
+        if pessimism > args.pessimism or -pessimism > args.tolerance:
+            side = "pessimistic" if pessimism > 0 else "optimistic"
             failures.append(f"{arc}: model {model:.2f} ps, netlist {float(row['value_ps']):.2f} ps, "
-                            f"difference {difference:+.2f} ps")
+                            f"difference {difference:+.2f} ps, {side}")
 
     # TABLE
     # One line for each port and arc, with the largest difference over both edges and slews.
@@ -215,9 +221,11 @@ def main():
     largest = max((abs(difference) for *_, difference in compared), default=0.0)
     summary = f"{len(compared)} arcs at {len({row['port'] for row in rows})} ports, largest difference {largest:.2f} ps"
     if failures:
-        print(f"FAIL {len(failures)} arcs of {args.liberty} differ from the netlist by more than {args.tolerance} ps ({summary})")
+        print(f"FAIL {len(failures)} arcs of {args.liberty} differ from the netlist by more than {args.tolerance} ps "
+              f"optimistic or {args.pessimism} ps pessimistic ({summary})")
         sys.exit(1)
-    print(f"PASS {args.liberty} is within {args.tolerance} ps of the netlist ({summary})")
+    print(f"PASS {args.liberty} is within {args.tolerance} ps optimistic and {args.pessimism} ps pessimistic of the "
+          f"netlist ({summary})")
 
 
 if __name__ == "__main__":

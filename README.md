@@ -9,74 +9,85 @@ nested stage-2 table walk with eight walks in flight. Maintenance invalidates al
 block is one flat level in ASAP7 at 900 MHz, with 20 micro-TLB entries, four 256x128 main-TLB macros and four 128x64
 walk-cache macros.
 
-The block has two revisions with the same pins, outline and macro placement. The base revision (tag `base-signoff`)
-was signed off first and its RTL is frozen. The final revision adds range invalidation and the fixes of a second design
-review, as one patch in `eco/`, and is the one handed over.
+The block has two revisions with the same pins, outline and macro placement. The base revision was signed off first
+and its RTL is frozen. The final revision adds range invalidation and the fixes of two later design reviews, as one
+patch in `eco/`, and is the one handed over as release 1.0.
 
-![Routed layout of the final revision: main-TLB ways on the south edge, walk-cache macros in the north-east](doc/layout.png)
+![Floorplan of the final revision, cells coloured by unit: lookup ports and micro-TLB in the west, main-TLB ways on the south edge with the replay queues in their channels, walker and walk cache in the north, results in the east](doc/layout.png)
 
 ## Targets and results
 
-Figures of the final revision are from run final-3 (commit c370c60), those of the base revision from run freeze-2
+Figures of the final revision are from run final-4 (commit 23d6be5), those of the base revision from run freeze-2
 (commit 24bd3c2); see `runs/`. Paths through the macros and the macros' power rest on their typical-only timing view
 with a 10% derate, so those figures are estimates.
 
 | Target | Required | Final revision | Base revision | Source |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns) | setup slack +112.0 ps (functional), +771.7 ps (shift) | +86.3 ps, +800 ps | sign-off timing |
-| Hold at FF, 8 ps uncertainty | no negative slack | +10.0 ps (both modes) | +10.0 ps | sign-off timing |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns) | setup slack +73.7 ps (functional), +785.8 ps (shift) | +86.3 ps, +800 ps | sign-off timing |
+| Hold at FF, 8 ps uncertainty | no negative slack | +6.9 ps (both modes) | +10.0 ps | sign-off timing |
 | Register clock, asynchronous | 100 MHz | met; crossings through two-flop synchronizers, 1 ns bounds | met | sign-off timing and crossings |
 | Modes | functional and scan shift | both timed at SS, TT and FF | the same | sign-off timing |
-| Port budgets | west 555 ps in, east 500 ps out, north 445 ps, south 4 ns | as constrained; skew at port registers 11.9 ps | 10.8 ps | sign-off sdc and clocks |
-| SLVT share | at most 32% of cells | 1.7% of 56,385 cells | 1.8% of 50,698 | `make final-check-targets` |
-| Outline | about 1.6:1, long side east-west, 50% utilization of the base netlist | frozen: die 209.74 x 131.76 um, core 207.58 x 129.60 um; 58.7% routed | derived at freeze: 50.0% with the base netlist, 56.1% routed | `make check-targets`, sign-off placement |
+| Port budgets | west 555 ps in, east 500 ps out, north 445 ps, south 4 ns | as constrained; skew at port registers 9.7 ps | 10.8 ps | sign-off sdc and clocks |
+| SLVT share | at most 32% of cells | 2.0% of 56,782 cells | 1.8% of 50,698 | `make final-check-targets` |
+| Outline | about 1.6:1, long side east-west, 50% utilization of the base netlist | frozen: die 209.74 x 131.76 um (27,635 um2, goal at most 27,640), core 207.58 x 129.60 um; 58.5% routed | derived at freeze: 50.0% with the base netlist, 56.1% routed | `make check-targets`, sign-off placement |
 | Same outline, pins and macros as the base | unchanged | 0 changes of outline, 641 pins, pin order and 8 macros | reference | sign-off frozen, `make final-compare` |
 | Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, straps on M8 and M9 | the same | sign-off routing |
+| Global routing | no overflow before detailed routing | 0 edges after the first pass (232 in run final-3) | 109 edges | flow log, `runs/route-overflow.rst` |
 | Static IR drop | 3% per rail | 1.44% (10.1 mV), fed at the block's M9 pins | 1.59% | sign-off ir |
 | Micro-TLB hit latency | at most 4 cycles | 3 cycles | 3 | bench run workload |
 | Main-TLB hit latency | at most 8 cycles | 7 cycles | 7 | bench run workload |
 | Translations per cycle on micro-TLB hits | 2 | 2.0 | 2.0 | bench run workload |
 | Main-TLB lookups per cycle | 1 | 1.0 | 1.0 | bench run workload |
 | Walks in flight | 8 | 8 | 8 | bench run workload |
-| Cells | about 48,000 base, about 52,000 final (ceiling 96,000) | 45,984 synthesized, 56,385 routed | 41,935 and 50,698 | sign-off size, placement |
-| DRC, LVS | clean | DRC: no marker outside the 18 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | the same, 17 rules | sign-off drc, lvs |
+| Cells | about 48,000 base, about 52,000 final (ceiling 96,000) | 46,633 synthesized, 56,782 routed | 41,935 and 50,698 | sign-off size, placement |
+| DRC, LVS | clean | DRC: no marker outside the 19 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | the same, 17 rules | sign-off drc, lvs |
 | Coverage | 90% of lines and branches | 99.7% of lines, 97.0% of branches | 99.7%, 96.7% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20; every survivor has a proof by bound assertion (`runs/mutants.rst`) | 28 of 30, 16 of 20 | sign-off mutants |
 | Power | reported | 53.0 mW on the workload run, 48.6 mW of it in the macros | 52.8 mW | sign-off power |
 
 ## Status
 
-Both revisions are signed off. The final revision's routed layout (run final-1, commit a92b128) gave SIGNOFF PASS in
-run final-2 with the bench of commit 668138a, and again in run final-3 with the bench of commit c370c60: 30 checks
-passed, the record too, with the `[frozen]` table holding ports, pins, pin order and outline to the base revision's
-layout. Its own checks passed on the same layout (DEF comparison of outline,
-pins and macros, scan shift through all eight chains, four-state reset simulation, utilization, SLVT share and skew at
-the port registers). The base revision gave SIGNOFF PASS in run freeze-2, and again from a clean clone of commit
-74b6009. The signed-off sources are tagged `base-signoff` (commit 74b6009) and `final-signoff` (commit c370c60), and
-`make final-views` writes the final revision's hand-off views. On a clean clone of commit f85fa9d, `make final` and
-`make final-signoff-run` rebuilt both layouts byte for byte and gave SIGNOFF PASS again, with the own checks passing
-(54 minutes). CI passed on a clean clone of commit c370c60 in 18
-minutes, beside a sign-off run.
+Both revisions are signed off, and the final revision is released as 1.0 (see Release 1.0 below for the clean run
+that the release rests on).
+
+- The final revision's layout of commit 23d6be5 (run final-4) gave SIGNOFF PASS, 29 checks passed, with the
+  `[frozen]` table holding ports, pins, pin order and outline to the base revision's layout, and wrote the record
+  in `runs/signoff.csv`. Its own checks passed on the same layout: DEF comparison, read-back of every hand-off view,
+  the bench with the bound properties and the 11 planted faults, scan shift through all eight chains, four-state
+  reset, utilization, SLVT share and skew at the port registers. Its first global-route pass ends with no overflow
+  (232 edges before, `runs/route-overflow.rst`).
+- The base revision gave SIGNOFF PASS in run freeze-2 and again from clean clones since. Its RTL, bench and layout
+  settings are unchanged.
+
+Revision points (a checkout holds no tags, so the commits are given in full; the tags `base-signoff`,
+`final-signoff` and `v1.0` name the same commits where they exist):
+
+| Revision | Commit | Signed off by |
+|---|---|---|
+| Base | `74b6009b135a7f6d3211d331ea4cee5305a2da5a` | run freeze-2, and clean-clone runs since |
+| Final (before the closure) | `c370c602ad08adb0b36957dbb425e8f8a7724faa` | run final-3 |
+
+The final revision's closure commit and the release commit follow under Release 1.0.
 
 Open:
 
 - A 48-bit half per table base register (TCR.T0SZ or T1SZ at 16) is not served. The ports carry VA[47:0] only, which
   is enough for two 47-bit halves (T0SZ and T1SZ at 17), and a range select at the pins would need new pins, which the
-  frozen pin list rules out (doc/design_review.rst, S1).
+  frozen pin list rules out (doc/design_review.rst, S1). doc/integration.rst says what the core must do.
 - The descriptors' NS and NSTable bits are ignored, because the result ports carry no security state for the PA, so a
   secure translation to non-secure memory cannot be reported (S6).
-- The base revision keeps the faults that the second review found (S1 and S3 to S6). They are fixed in the final
+- The base revision keeps the faults that the later reviews found (S1, S3 to S6 and F1). They are fixed in the final
   revision only; the interface specification lists the differences.
-- Global routing leaves 232 overflowed edges in the final revision (109 in the base) after its first pass, which
-  detailed routing clears with no violation. The final revision's edges were not located.
-- Eight mutants survive in the final revision (27 of 30 and 15 of 20 caught), six of them the base revision's. The two
-  new ones and why no test at the pins sees them are in `runs/final.rst`. Two weaknesses of the held register write and completion logic, found by
-  planting faults during development, are not tested either: a port counted as drained without the stall of the
-  previous cycle matters only for a request in the first stall cycle, and ignoring the no-fill walks in the completion
-  rule is hidden because every no-fill walk also holds an owed request.
-- The macros have a typical timing view only, so their paths and power are estimates.
+- Seven mutants survive in the final revision (28 of 30 and 15 of 20 caught). No test at the pins can see them, and
+  for each a bound assertion shows that the condition it changes never arises in the bench, failing on a planted
+  fault that brings it about. These are proofs over the bench's runs, not formal proofs.
+- The micro-TLB is placed in two halves, at the lookup pins and at the result pins, and their traffic crowds the band
+  north of the main-TLB macros. Boxes of lower density there clear the global-route overflow; a fence for the
+  micro-TLB was not tried.
+- The macros have a typical timing view only, so their paths, power and IR drop are estimates. Flat timing with a top
+  was not run.
 - The base revision has about 41,900 cells against the planned 48,000, with the micro-TLB at its 20-entry maximum, and
-  the final revision 46,000 against about 52,000. No logic is added to reach a size.
+  the final revision 46,600 against about 52,000. No logic is added to reach a size.
 
 ## Repository
 
@@ -94,6 +105,7 @@ Open:
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `tests/cases/` | inputs of our own that the checks must reject |
+| `tests/planted/` | faults planted in the final revision's RTL, each of which the bench or a bound property must catch |
 
 ## Use
 
@@ -107,9 +119,12 @@ this repository. `make model` also needs Rumur.
 | `make views` | synthesis to GDS, and the hand-off views in `build/views/` (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode, pin-order file `dtlb_pins.tsv`) |
 | `make final-views` | the same for the final revision in `build/final/views/` |
 | `make final-views-check` | reads the final revision's views back (`make views-check` for the base revision's) |
+| `make final-properties` | the final revision's bench with the assertions of `tb/dtlb_properties.sv` bound into the RTL |
+| `make final-properties-planted` | each fault of `tests/planted/` must make the bench or a bound assertion fail with its own line |
+| `make final-congestion-map` | reruns the first global-route pass and draws its overflowed edges over the floorplan |
 | `make final-compare` | the outline, every pin and every macro of the final revision's routed DEF against the base revision's |
 | `make signoff` | both revisions from a clean checkout, each followed by the sign-off command and the own checks |
-| `make signoff-checks` | scan shift simulation, four-state reset simulation and the target checks, on the latest layout (`make final-signoff-checks` adds the DEF comparison for the final revision) |
+| `make signoff-checks` | scan shift simulation, four-state reset simulation and the target checks, on the latest layout (`make final-signoff-checks` adds the DEF comparison, the view read-back, the bound properties and the planted faults for the final revision) |
 | `make model` | the Murphi models |
 | `make final-picture` | `doc/layout.png` from the final revision's routed layout |
 
@@ -121,7 +136,8 @@ The final RTL drop is one patch, `eco/final.patch`, against the frozen `rtl/` an
 applies it to a copy in `build/final/src/` and runs the base revision's stages in `build/final/`, so the frozen sources
 and their build stay untouched. Only the floorplan step differs: die, rows, macros, signal pins and the channel
 blockages are read from the base revision's routed DEF (`build/flow/final/dtlb.def`), and taps, power grid, scan,
-placement, clock tree, routing and ECO run as in the base. `signoff/dtlb-final.toml` signs the final revision off with
+placement, clock tree, routing and ECO run as in the base, with three settings of the final revision's own
+(`flow/fastroute_final.tcl`, boxes of lower density in `flow/floorplan_frozen.tcl`, and `flow/global_route_final.tcl`). `signoff/dtlb-final.toml` signs the final revision off with
 its own locked limits (`signoff/dtlb-final.limits.toml`, the same targets with a cell ceiling for its size), `eco/design.json` and a `[frozen]` table that holds ports, pins, pin order and outline to the
 base layout. `scripts/compare_def.py` checks the outline, every pin and every macro of the two DEFs. CI places the
 base revision only, so its final flow reads the floorplan from the base revision's placed DEF and compares its own
