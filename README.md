@@ -66,8 +66,9 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 |---|---|---|
 | Base | `74b6009b135a7f6d3211d331ea4cee5305a2da5a` | run freeze-2, and clean-clone runs since |
 | Final (before the closure) | `c370c602ad08adb0b36957dbb425e8f8a7724faa` | run final-3 |
+| Final (closure, tag `final-signoff`) | `c924f77e74eb9659c95b4e845db48582a8c22d44` | run final-4 (layout of commit 23d6be5, record written at this commit) |
 
-The final revision's closure commit and the release commit follow under Release 1.0.
+The release commit, tagged `v1.0`, and its clean run are under Release 1.0.
 
 Open:
 
