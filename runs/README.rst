@@ -219,6 +219,28 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,633 (56,782 routed)
      - 6,757
      - 58.5%
+   * - release-1 (base)
+     - 61e9ece
+     - clean clone, routed, views, sign-off
+     - +86.3
+     - 0
+     - +10.0
+     - 109
+     - 0
+     - 41,943 (50,698 routed)
+     - 6,206
+     - 56.1%
+   * - release-1 (final)
+     - 61e9ece
+     - clean clone, routed, views, sign-off and --release
+     - +73.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 46,633 (56,782 routed)
+     - 6,757
+     - 58.5%
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
@@ -240,3 +262,4 @@ Records
 - `review-cases <review-cases.rst>`_: the second review's directed tests on the base and the final RTL.
 - `final <final.rst>`_: the final revision in the frozen outline, and its sign-off runs.
 - `route-overflow <route-overflow.rst>`_: the final revision's global-route overflow, located and removed.
+- `release <release.rst>`_: the clean-clone run of release 1.0.

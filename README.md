@@ -47,8 +47,8 @@ with a 10% derate, so those figures are estimates.
 
 ## Status
 
-Both revisions are signed off, and the final revision is released as 1.0 (see Release 1.0 below for the clean run
-that the release rests on).
+Both revisions are signed off, and the final revision is released as 1.0, from one clean run of the release commit
+(Release 1.0 below).
 
 - The final revision's layout of commit 23d6be5 (run final-4) gave SIGNOFF PASS, 29 checks passed, with the
   `[frozen]` table holding ports, pins, pin order and outline to the base revision's layout, and wrote the record
@@ -68,7 +68,7 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | Final (before the closure) | `c370c602ad08adb0b36957dbb425e8f8a7724faa` | run final-3 |
 | Final (closure, tag `final-signoff`) | `c924f77e74eb9659c95b4e845db48582a8c22d44` | run final-4 (layout of commit 23d6be5, record written at this commit) |
 
-The release commit, tagged `v1.0`, and its clean run are under Release 1.0.
+| Release 1.0 (final revision, tag `v1.0`) | `61e9ecee8a7f74a190eef54d42a99975acf8750e` | run release-1, both revisions and `--release` |
 
 Open:
 
@@ -89,6 +89,22 @@ Open:
   was not run.
 - The base revision has about 41,900 cells against the planned 48,000, with the micro-TLB at its 20-entry maximum, and
   the final revision 46,600 against about 52,000. No logic is added to reach a size.
+
+## Release 1.0
+
+Release 1.0 is the final revision at commit `61e9ecee8a7f74a190eef54d42a99975acf8750e`. Run release-1 took a clean
+clone of that commit, with an empty HOME and no `build/`, and the locked limits beside it:
+
+| Step | Threads | Time | Verdict |
+|---|---|---|---|
+| `make signoff SIGNOFF_THREADS=8`: both layouts from RTL to GDS and views (flow at 4 threads), the sign-off command and the own checks on each | 4 (flow), 8 (sign-off) | 1 h 50 min | base revision SIGNOFF PASS (29 checks, lock and record included); final revision SIGNOFF PASS (30 checks, lock and record included); own checks passed on both, the view read-back, bound properties and 11 planted faults on the final |
+| `signoff run signoff/dtlb-final.toml --release` on that layout, in its own folder | 8 | 39 min | SIGNOFF PASS (30 checks, release bars, nothing open) |
+
+Both routed DEFs were byte-identical to those of runs freeze-2 and final-4, and every figure equalled the record:
+setup +73.7 ps (func) and +785.8 ps (shift) at SS, hold +6.9 ps at FF, IR drop 1.44%, 53.0 mW on the workload run,
+46,633 synthesized and 56,782 routed cells, coverage 99.7% and 97.0%, mutants 28 of 30 and 15 of 20, die
+27,635 um2. The base revision gave +86.3 ps, +10.0 ps, 1.59% and 52.8 mW as in run freeze-2. CI passed on a clean
+clone of the same commit in 21 minutes. The record is `runs/release.rst`, and what stays open is listed under Status.
 
 ## Repository
 
