@@ -56,7 +56,7 @@ Both revisions are signed off, and the final revision is released as 1.0, from o
   the bench with the bound properties and the 11 planted faults, scan shift through all eight chains, four-state
   reset, utilization, SLVT share and skew at the port registers. Its first global-route pass ends with no overflow
   (232 edges before, `runs/route-overflow.rst`).
-- The base revision gave SIGNOFF PASS in run freeze-2 and again from clean clones since. Its RTL, bench and layout
+- The base revision gave SIGNOFF PASS in run freeze-2 and again in run release-1. Its RTL, bench and layout
   settings are unchanged.
 
 Revision points (a checkout holds no tags, so the commits are given in full; the tags `base-signoff`,
@@ -64,10 +64,9 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 
 | Revision | Commit | Signed off by |
 |---|---|---|
-| Base | `74b6009b135a7f6d3211d331ea4cee5305a2da5a` | run freeze-2, and clean-clone runs since |
+| Base | `74b6009b135a7f6d3211d331ea4cee5305a2da5a` | run freeze-2; unchanged sources signed off again in run release-1 at the release commit |
 | Final (before the closure) | `c370c602ad08adb0b36957dbb425e8f8a7724faa` | run final-3 |
 | Final (closure, tag `final-signoff`) | `c924f77e74eb9659c95b4e845db48582a8c22d44` | run final-4 (layout of commit 23d6be5, record written at this commit) |
-
 | Release 1.0 (final revision, tag `v1.0`) | `61e9ecee8a7f74a190eef54d42a99975acf8750e` | run release-1, both revisions and `--release` |
 
 Open:
