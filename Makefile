@@ -1,12 +1,17 @@
 # REVISION
 # REVISION=final builds the final revision in its own folder, from the copy of rtl/ and tb/ that eco/final.patch has
-# changed, in the base revision's floorplan.
+# changed, in the base revision's floorplan. REVISION=1ghz builds the same RTL at the 1 GHz speed grade, with the
+# tests of eco/1ghz_tests.patch added to its bench, in the same floorplan.
 REVISION ?= base
 BASE_BUILD_DIR ?= build
-ifeq ($(REVISION),final)
-BUILD_DIR = $(BASE_BUILD_DIR)/final
+ECO_REVISIONS = final 1ghz
+ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
+BUILD_DIR = $(BASE_BUILD_DIR)/$(REVISION)
 FINAL_SOURCES = $(BUILD_DIR)/src
 RTL_FILES = $(sort $(wildcard $(FINAL_SOURCES)/rtl/*.sv))
+endif
+ifeq ($(REVISION),1ghz)
+export CORE_PERIOD = 1000
 endif
 
 BUILD_DIR ?= build
@@ -293,14 +298,18 @@ FINAL_GOALS = synth floorplan global-place place cts global-route route eco view
 .PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
   $(addprefix final-,$(FINAL_GOALS))
 
-ifeq ($(REVISION),final)
+ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 SOURCE_FILES = $(sort $(shell find rtl tb -type f))
+ECO_PATCHES_final = eco/final.patch
+ECO_PATCHES_1ghz = eco/final.patch $(wildcard eco/1ghz_tests.patch)
+ECO_PATCHES = $(ECO_PATCHES_$(REVISION))
+apply_patches = $(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(FINAL_SOURCES) < $(patch) &&) true
 
 sources: $(STAMPS)/sources
 
 $(STAMPS)/sources: FORCE
-	$(call run_stage,sources,eco/final.patch $(SOURCE_FILES),rm -rf $(FINAL_SOURCES) && mkdir -p $(FINAL_SOURCES) && \
-	  cp -r rtl tb $(FINAL_SOURCES)/ && patch -p1 -s --no-backup-if-mismatch -d $(FINAL_SOURCES) < eco/final.patch,$(SOURCE_FILES))
+	$(call run_stage,sources,$(ECO_PATCHES) $(SOURCE_FILES),rm -rf $(FINAL_SOURCES) && mkdir -p $(FINAL_SOURCES) && \
+	  cp -r rtl tb $(FINAL_SOURCES)/ && $(apply_patches),$(SOURCE_FILES))
 
 $(SYNTH_DIR)/files.f: $(STAMPS)/sources
 
@@ -324,9 +333,13 @@ PLAN_SETTINGS += flow/fastroute_final.tcl flow/global_route_final.tcl
 $(STAMPS)/2_1_floorplan: $(FROZEN_FLOORPLAN)
 
 # Sign-off and the own checks read the patched testbench, and the outline's utilization is still that of the base netlist.
-SIGNOFF_CONFIG = signoff/dtlb-final.toml
-SIGNOFF_OUT = --out $(BUILD_DIR)/signoff/dtlb-final
-DESIGN_FILE = eco/design.json
+SIGNOFF_NAME_final = dtlb-final
+SIGNOFF_NAME_1ghz = dtlb-1ghz
+DESIGN_FILE_final = eco/design.json
+DESIGN_FILE_1ghz = eco/design_1ghz.json
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME_$(REVISION)).toml
+SIGNOFF_OUT = --out $(BUILD_DIR)/signoff/$(SIGNOFF_NAME_$(REVISION))
+DESIGN_FILE = $(DESIGN_FILE_$(REVISION))
 TB_DIR = $(FINAL_SOURCES)/tb
 BASE_NETLIST = $(BASE_BUILD_DIR)/synth/dtlb.v
 
@@ -347,6 +360,13 @@ $(addprefix final-,$(FINAL_GOALS)): final-%:
 final-gds:
 	$(FINAL_MAKE) sources
 	$(FINAL_MAKE) final
+
+# The 1 GHz revision has the same goals as the final revision.
+GRADE_MAKE = $(MAKE) --no-print-directory REVISION=1ghz BASE_BUILD_DIR=$(BUILD_DIR)
+.PHONY: $(addprefix 1ghz-,$(FINAL_GOALS))
+$(addprefix 1ghz-,$(FINAL_GOALS)): 1ghz-%:
+	$(GRADE_MAKE) sources
+	$(GRADE_MAKE) $*
 
 # CI has placed the base revision but not routed it, so the final revision takes its floorplan from the base's placed
 # DEF, and its own placed DEF is compared with that. Routing moves no pin or macro and leaves the outline.
@@ -414,7 +434,8 @@ picture: $(STAMPS)/6_final
 signoff:
 	$(MAKE) --no-print-directory signoff-run; base=$$?; \
 	$(MAKE) --no-print-directory final-signoff-run; final=$$?; \
-	test $$base = 0 && test $$final = 0
+	$(MAKE) --no-print-directory 1ghz-signoff-run; grade=$$?; \
+	test $$base = 0 && test $$final = 0 && test $$grade = 0
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; echo $$? > $(BUILD_DIR)/signoff.status

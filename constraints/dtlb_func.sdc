@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 1111 [get_ports clk]
+# The 1 GHz speed grade sets CORE_PERIOD (ps) in the environment. Without it the core clock runs at 900 MHz.
+set core_period 1111
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
