@@ -56,3 +56,7 @@ EQUIVALENCE_CHECK = cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml
 
 # Tool versions join the content hashes of the stages, so a new tool reruns them.
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -n 1) $(shell laypnr -version 2>&1 | head -n 1)
+
+# Failing endpoints of a stage's database, for the timing classes.
+flow_endpoints = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/endpoints_stage.tcl RUN_LOG_NAME_STEM=endpoints_$(1) ENDPOINTS_STAGE=$(1) \
+  ENDPOINTS_SLACK=$(2)
