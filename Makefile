@@ -294,7 +294,7 @@ MACRO_MASTERS = fakeram_256x128 fakeram7_128x64
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BASE_BUILD_DIR=$(BUILD_DIR)
 FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order views-check flow-checks check \
   equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture \
-  properties properties-bad-input properties-planted congestion-map
+  properties properties-bad-input properties-planted congestion-map timing-classes
 .PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
   $(addprefix final-,$(FINAL_GOALS))
 
@@ -327,9 +327,14 @@ $(FROZEN_FLOORPLAN): FORCE
 frozen-floorplan: $(FROZEN_FLOORPLAN)
 
 FLOORPLAN_INPUTS = flow/floorplan_frozen.tcl $(FROZEN_FLOORPLAN)
+GLOBAL_ROUTE_HOOK_final = flow/global_route_final.tcl
+GLOBAL_ROUTE_HOOK_1ghz = flow/global_route_1ghz.tcl
 FLOW += FLOORPLAN_DEF=$(abspath $(FROZEN_FLOORPLAN)) DIE_AREA= CORE_AREA= FOOTPRINT_TCL=$(CURDIR)/flow/floorplan_frozen.tcl \
-  FASTROUTE_TCL=$(CURDIR)/flow/fastroute_final.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_final.tcl
-PLAN_SETTINGS += flow/fastroute_final.tcl flow/global_route_final.tcl
+  FASTROUTE_TCL=$(CURDIR)/flow/fastroute_final.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GLOBAL_ROUTE_HOOK_$(REVISION))
+PLAN_SETTINGS += flow/fastroute_final.tcl flow/global_route_final.tcl $(REVISION_SETTINGS_$(REVISION))
+
+# The 1 GHz revision's own settings.
+REVISION_SETTINGS_1ghz = flow/global_route_1ghz.tcl flow/endpoints.tcl
 $(STAMPS)/2_1_floorplan: $(FROZEN_FLOORPLAN)
 
 # Sign-off and the own checks read the patched testbench, and the outline's utilization is still that of the base netlist.
@@ -401,6 +406,17 @@ compare-bad-input:
 
 -include model/model.mk
 include scripts/checks.mk
+
+# TIMING CLASSES
+# The setup endpoints of a stage below ENDPOINTS_SLACK (ps), with parasitics estimated from placement, sorted into
+# the classes of the timing plan. The global-route hook of the 1 GHz revision writes the same list with global-route parasitics.
+ENDPOINTS_STAGE ?= 4_cts
+ENDPOINTS_SLACK ?= 0
+
+.PHONY: timing-classes
+timing-classes:
+	$(call flow_endpoints,$(ENDPOINTS_STAGE),$(ENDPOINTS_SLACK)) > $(FLOW_LOGS)/endpoints_$(ENDPOINTS_STAGE).out 2>&1
+	python3 scripts/timing_classes.py $(FLOW_REPORTS)/endpoints_$(ENDPOINTS_STAGE).tsv
 
 # CONGESTION MAP
 # The routing stage's first global-route pass, run again on the clock-tree database with the same settings, and its
