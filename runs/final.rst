@@ -123,8 +123,46 @@ Closure (run final-4)
 
 Run final-4 laid out commit 23d6be5: the RTL fix of review finding F1, the bench with tests or proofs for every
 mutant survivor, and the final revision's own global-route settings (runs/route-overflow.rst). Synthesis gave 46,633
-cells, 649 more than the sign-off count of run final-1. The F1 fix itself is a few gates, and we did not trace where
-the rest of the difference comes from. The layout has 56,782 cells. The first global-route pass ended with no overflow, and detailed routing with 0 violations. The sign-off
+cells, 649 more than the sign-off count of run final-1.
+
+We synthesized commits c370c60 and 23d6be5 again with ``make final-synth``, each in a checkout of its own, and got the
+recorded counts: 45,992 and 46,641 in the synthesis report, which counts the eight SRAM macros, and 45,984 and 46,633
+in sign-off, which leaves them out. Between the two commits synthesis reads new RTL in ``dtlb.sv`` and ``dtlb_mtlb.sv``
+only (the F1 fix), with the same script, constraints and settings. With the one line that feeds ``regime_idle`` from
+``pipeline_idle`` taken back, commit 23d6be5 gives final-3's netlist byte for byte, so the whole difference follows
+from that line, whose own logic is one four-input AND. Commit a92b128 of run final-1 gives the same netlist as c370c60.
+
+The table counts cells by unit, macros included, with ``scripts/cells_by_unit.py``. Registers go by name, and each gate
+goes to the unit whose registers, macros or output ports its fan-out reaches, or apart where it reaches several. A
+synthesis that kept the module hierarchy gave the same differences within 6 cells per module.
+
+==========================================  ========  ========  ==========
+Unit                                        final-3   final-4   Difference
+==========================================  ========  ========  ==========
+Register file (``u_regs``)                  3,352     3,728     +376
+Lookup ports (``u_port0``, ``u_port1``)     8,062     8,176     +114
+Walk unit (``u_walk_unit``)                 7,110     7,216     +106
+Micro-TLB (``u_utlb``)                      9,452     9,524     +72
+Maintenance (``u_maint``)                   471       484       +13
+Main TLB (``u_mtlb``)                       5,482     5,486     +4
+Register port (``u_reg_port``)              804       799       -5
+Gates reaching several units                11,032    11,002    -30
+Top, reset synchronizers, output drivers    227       226       -1
+Total                                       45,992    46,641    +649
+==========================================  ========  ========  ==========
+
+Most of the growth is the register file's diagnostic read-out, the unchanged logic that only ``diag_word`` reads. It
+grew by 490 cells, from wide OA332 and OA222 gates with 43 ps of slack to OA22, OA331, AO32 and AO221 gates with
+1.2 ps. Over the netlist, AND-OR gates grew by 661 and inverters by 217, XOR gates fell by 189, buffers went from 98 to
+94, and the 9,461 registers stayed. The worst path of synthesis was ``u_port1.p0_va[30]`` into ``u_utlb.used[1]`` at
+-139.4 ps (total -25,432 ps) and is now ``u_port1.u_queue.pointer[0]`` into ``addr_in[7]`` of the main-TLB macros at
+-117.2 ps (total -9,159 ps). The growth is therefore synthesis mapping unchanged logic differently, and neither
+the fix nor buffering. With four seeds, synthesis gave 45,992 to 46,250 cells for the RTL of final-3 and 46,409 to
+46,992 for that of final-4, and at a relaxed period of 20 ns the difference falls to 208 cells, so part of it follows
+timing and part the order in which gates are mapped. These runs used copies of the synthesis script with one option
+added. We did not trace what ties that order to the F1 line, nor the 397 more cells of the layout.
+
+The layout has 56,782 cells. The first global-route pass ended with no overflow, and detailed routing with 0 violations. The sign-off
 command ran once with ``--record`` and gave SIGNOFF PASS, 29 checks passed and antenna, rebuilt views, levels, faults
 and record not applicable (the record was written), in 38 minutes at 8 threads while the own checks ran beside it.
 
