@@ -96,3 +96,38 @@ Utilization with taps               58.7%           59%
 Not done: the micro-TLB is placed in two halves, one at the lookup pins and one at the result pins (doc/layout.png),
 and their traffic is what crowds the band. A fence for the micro-TLB might remove the cause, but it changes the timing
 of both lookup paths and was not tried.
+
+Boxes by query (run boxes-1)
+----------------------------
+
+``flow/floorplan_frozen.tcl`` now finds the objects that bound the boxes instead of typing every coordinate. It takes
+the top of the main-TLB macros (master ``fakeram_256x128``) and the halo, and starts the band at the first whole row
+above them, y 87.21 um. The tap columns are computed from the tap rule, one tap every 462 sites (24.948 um) from the
+start of the row. Two of them, at x 50.976 and 100.872 um, fall where the boxes are split, and the flow stops if a box
+comes within a site of a tap column. The density is read from ``CROSSING_DENSITY`` (35 when it is not set), and 0
+or an empty value places no boxes.
+
+The west, east and top edges of the boxes are still typed, as they were set by hand in layouts 3 to 6. We found no
+rule of the floorplan that gives them. The splits leave 0.076 and 0.216 um to the tap at x 50.976, and 0.372 and
+0.220 um to the one at x 100.872, and the tops lie 39.96 and 139.96 rows above the band bottom. A rule such as one site
+clear of every tap, or a whole number of rows, moves edges by 10 to 320 nm. The DEF records the boxes to the
+nanometre, so such a rule would change the layout.
+
+Run boxes-1 laid the final revision out with this script from synthesis to the filled DEF, at 4 threads, in
+5 minutes. The functional constraints now take the core period from ``CORE_PERIOD``, which was not set, so the
+clock kept its 1,111 ps. The floorplan log reads::
+
+   crossing boxes at 35%: {39.000 87.210 50.900 125.000} {51.300 87.210 58.000 125.000} {82.000 87.210 100.500 98.000} {101.200 87.210 118.800 98.000}
+
+==================================  ====================================  ====================================
+Figure                              final-4                               boxes-1
+==================================  ====================================  ====================================
+Box bottom                          typed, y 87.21 um                     first row above the halo, y 87.210 um
+Tap clearance                       kept by hand                          checked, at least one site
+First-pass overflow                 0                                     0
+Routed DEF, md5                     908bc7e6ac050ec4ffe668d6dc788fd3      908bc7e6ac050ec4ffe668d6dc788fd3
+==================================  ====================================  ====================================
+
+The routed DEF is byte-identical to the released DEF of the final revision, so neither the script nor the core
+period setting moves the layout. The sign-off command was not run on it again. Other values of ``CROSSING_DENSITY``
+(0, empty and 20) were tried on the floorplan script alone, outside the flow, and were not laid out.
