@@ -373,6 +373,11 @@ $(addprefix 1ghz-,$(FINAL_GOALS)): 1ghz-%:
 	$(GRADE_MAKE) sources
 	$(GRADE_MAKE) $*
 
+.PHONY: 1ghz-gds
+1ghz-gds:
+	$(GRADE_MAKE) sources
+	$(GRADE_MAKE) final
+
 # CI has placed the base revision but not routed it, so the final revision takes its floorplan from the base's placed
 # DEF, and its own placed DEF is compared with that. Routing moves no pin or macro and leaves the outline.
 FINAL_CI_MAKE = $(FINAL_MAKE) FROZEN_DEF=$(FLOW_RESULTS)/$(CHECK_STAGE).def
