@@ -239,10 +239,14 @@ these held in cycle ``t``:
   register writes).
 
 The replay queue has eight entries, so the four requests that can still
-arrive after the last condition (in P1, in P0, at the pins in cycle ``t``
-and at the pins in cycle ``t + 1``) always find room. Without misses and
-resets ``rs<p>_stall`` stays low, and both ports take a request in each
-cycle.
+arrive after the free-entry condition (in P1, in P0, at the pins in cycle
+``t`` and at the pins in cycle ``t + 1``) always find room. Only three of
+them are accepted, because the count first reaches four through a miss in
+P1 in cycle ``t - 1``, and the stall of that miss in cycle ``t`` keeps out
+the request at the pins in cycle ``t + 1``. At least two entries are
+therefore free at every allocation, and as the lowest free entry is taken,
+entry 7 of each queue is never allocated. Without misses and resets
+``rs<p>_stall`` stays low, and both ports take a request in each cycle.
 
 Replay rule
 ~~~~~~~~~~~

@@ -81,3 +81,68 @@ One statement of the specification was stronger than the RTL, found by reading a
 overwrites only the lowest overlapping way, while Parity and multiple match said that a new translation overwrites
 any overlapping entry. Two overlapping ways need the tables to change without an invalidation, so the bench cannot
 reach it. The specification now says what the RTL does.
+
+Replay-queue entry 7
+--------------------
+
+Mutants 92 (the page compare of entry 7 in port 0's replay queue held at 1) and 108 (port 1's replay queue never
+allocating entry 3) survive in the 1 GHz revision as in release 1.0. Their reason above rests on the bench's peak of
+seven entries in use. The Stall rule of the interface specification lets four requests arrive after a queue is down
+to four free entries, which would reach the eighth, so we worked the stall through cycle by cycle on the RTL.
+
+A request at the pins in cycle ``c`` enters P0 only if ``rs<p>_stall`` was low in cycle ``c - 1``, and as a miss it
+allocates an entry from P1 in cycle ``c + 2``. The stall of cycle ``c - 1`` is the register loaded from the free count
+and the P1 miss of cycle ``c - 2``. An allocation in cycle ``a`` therefore needs at least five free entries in cycle
+``a - 4`` and no allocation in that cycle. Only the allocations of cycles ``a - 3`` to ``a - 1`` come in between, one
+a cycle, and issues only free entries, so at least two entries are free in cycle ``a``. The lowest free entry is taken,
+and entry 7 is never allocated. At the threshold it runs as below, with the free count as the queue holds it in each
+cycle:
+
+=========  ============  ================================================================================
+Cycle      Free entries  Port
+=========  ============  ================================================================================
+``t - 1``  5             Miss in P1 allocates (pins in ``t - 3``)
+``t``      4             Miss in P1 allocates (pins in ``t - 2``), stall high from the miss of ``t - 1``
+``t + 1``  3             Miss in P1 allocates (pins in ``t - 1``), stall high from the free count of ``t``
+``t + 2``  2             Miss in P1 allocates (pins in ``t``)
+``t + 3``  1             P1 empty, because the request at the pins in ``t + 1`` met the stall of ``t``
+=========  ============  ================================================================================
+
+Of the four requests that the Stall rule counts, the one at the pins in ``t + 1`` is always dropped, so the peak of
+seven is the design's and not the bench's. The interface specification now says so in its Stall rule.
+
+We proved the bound by k-induction with SymbiYosys (depth 12, Yices) on a copy of ``dtlb_port`` and its queue: every
+input free, ``scan_en`` at 0, the port's clock gates open in each cycle (their registers are read only after a load)
+and the entries' key, result and walk-index registers free in each cycle. Both assertions of the bound hold (an
+allocation sees two or more free entries, and entry 7 stays free). The port drops a request presented after a stall,
+so the proof holds for any requester. Cover traces reach an allocation with two free entries (cycle 15) and a queue
+with one (cycle 16). As controls, the proof fails from reset with the threshold at three free entries (an allocation
+with one free entry in cycle 16) and with the miss term taken out of the stall (cycle 12).
+
+For the two mutants this means:
+
+* Mutant 92 is equivalent in functional mode. The page compare of an entry is read only while the entry waits for a
+  main-TLB lookup, and entry 7 never leaves FREE.
+* Mutant 108 loses no request. With entry 3 skipped, the same proof shows that every allocation still finds an
+  entry, and entry 7 is then used. Only the order in which ready entries issue and ask for lookups changes, and the
+  Replay rule leaves the order of final answers free, so no test at the pins can tell.
+
+No test was added, and the bound assertions in ``tb/dtlb_properties.sv`` and the planted fault ``queue_threshold``
+stay as they are. The mutant run of the 1 GHz revision (``signoff run signoff/dtlb-1ghz.toml --only
+lock,design,bench,mutants -j 4``, 15 minutes, bench 484 s and mutants 919 s) drew the same survivors:
+
+================  ============================  ====================================
+Figure            final-4 (final revision)      1 GHz revision, unchanged bench
+================  ============================  ====================================
+Mutants, all      28 of 30                      28 of 30, 3 others proved equivalent
+Mutants, control  15 of 20                      15 of 20
+Survivors         8, 27, 92, 96, 100, 108, 109  8, 27, 92, 96, 100, 108, 109
+================  ============================  ====================================
+
+What was not checked:
+
+* The proof covers one port and its queue. The block's drive of the port (micro-TLB hits, main-TLB grants and
+  results, maintenance marks and the regime drain) is left free, which includes whatever the block does.
+* A queue state loaded through the scan chains is not covered until the next core reset.
+* The proof's harness is not kept in the repository, so CI does not repeat it.
+* Coverage and the gate-level runs were not repeated, because neither the RTL nor the bench changed.
