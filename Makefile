@@ -327,14 +327,16 @@ $(FROZEN_FLOORPLAN): FORCE
 frozen-floorplan: $(FROZEN_FLOORPLAN)
 
 FLOORPLAN_INPUTS = flow/floorplan_frozen.tcl $(FROZEN_FLOORPLAN)
+FOOTPRINT_final = flow/floorplan_frozen.tcl
+FOOTPRINT_1ghz = flow/floorplan_1ghz.tcl
 GLOBAL_ROUTE_HOOK_final = flow/global_route_final.tcl
 GLOBAL_ROUTE_HOOK_1ghz = flow/global_route_1ghz.tcl
-FLOW += FLOORPLAN_DEF=$(abspath $(FROZEN_FLOORPLAN)) DIE_AREA= CORE_AREA= FOOTPRINT_TCL=$(CURDIR)/flow/floorplan_frozen.tcl \
+FLOW += FLOORPLAN_DEF=$(abspath $(FROZEN_FLOORPLAN)) DIE_AREA= CORE_AREA= FOOTPRINT_TCL=$(CURDIR)/$(FOOTPRINT_$(REVISION)) \
   FASTROUTE_TCL=$(CURDIR)/flow/fastroute_final.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GLOBAL_ROUTE_HOOK_$(REVISION))
 PLAN_SETTINGS += flow/fastroute_final.tcl flow/global_route_final.tcl $(REVISION_SETTINGS_$(REVISION))
 
 # The 1 GHz revision's own settings.
-REVISION_SETTINGS_1ghz = flow/global_route_1ghz.tcl flow/endpoints.tcl
+REVISION_SETTINGS_1ghz = flow/global_route_1ghz.tcl flow/endpoints.tcl flow/floorplan_1ghz.tcl
 $(STAMPS)/2_1_floorplan: $(FROZEN_FLOORPLAN)
 
 # Sign-off and the own checks read the patched testbench, and the outline's utilization is still that of the base netlist.

@@ -106,6 +106,9 @@ set crossing_boxes {
   {82 100.5 98}
   {101.2 118.8 98}
 }
+if {[info exists more_crossing_boxes]} {
+  lappend crossing_boxes {*}$more_crossing_boxes
+}
 set placed_boxes {}
 foreach box $crossing_boxes {
   lassign [lmap value $box {expr {round($value * $dbu)}}] west east top
