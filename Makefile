@@ -412,6 +412,7 @@ compare-bad-input:
 	fi
 
 -include model/model.mk
+include formal/formal.mk
 include scripts/checks.mk
 
 # TIMING CLASSES

@@ -111,13 +111,42 @@ Cycle      Free entries  Port
 Of the four requests that the Stall rule counts, the one at the pins in ``t + 1`` is always dropped, so the peak of
 seven is the design's and not the bench's. The interface specification now says so in its Stall rule.
 
-We proved the bound by k-induction with SymbiYosys (depth 12, Yices) on a copy of ``dtlb_port`` and its queue: every
-input free, ``scan_en`` at 0, the port's clock gates open in each cycle (their registers are read only after a load)
-and the entries' key, result and walk-index registers free in each cycle. Both assertions of the bound hold (an
-allocation sees two or more free entries, and entry 7 stays free). The port drops a request presented after a stall,
-so the proof holds for any requester. Cover traces reach an allocation with two free entries (cycle 15) and a queue
-with one (cycle 16). As controls, the proof fails from reset with the threshold at three free entries (an allocation
-with one free entry in cycle 16) and with the miss term taken out of the stall (cycle 12).
+We proved the bound by k-induction with SymbiYosys (Yices) on one ``dtlb_port`` and its queue: every input free,
+``scan_en`` at 0, the port's clock gates open in each cycle (their registers are read only after a load) and the
+entries' key, result and walk-index registers free in each cycle. Both assertions of the bound hold (an allocation
+sees two or more free entries, and entry 7 stays free). The port drops a request presented after a stall, so the
+proof holds for any requester. Cover traces reach an allocation with two free entries (cycle 15) and a queue with one
+(cycle 16). As controls, the proof fails from reset with the threshold at three free entries (an allocation with one
+free entry in cycle 16) and with the miss term taken out of the stall (cycle 12).
+
+The harness is kept in ``formal/`` and runs from a clean checkout. ``make queue-proof`` writes the 1 GHz revision's
+sources, copies the package, the clock-gate wrapper, the port and its queue into ``build/formal/replay_queue``, frees
+the entry registers there with ``formal/free_entry_registers.patch``, binds the assertions and covers into the queue,
+and runs the prove task (depth 20) and the cover task (depth 30). It fails unless both pass. The prove depth was 12
+in the first run, where the threshold control ended with a failed induction step only. At 20 the base case reaches
+that control's counterexample in cycle 16. ``make queue-proof-bad-input`` applies
+``tests/cases/queue_threshold_three.patch`` on top and passes only if the prove task fails on the allocation
+assertion. The miss-term control has no target, and we ran it once on the same harness (failed assertion in cycle
+12). Both targets run ``sby -j 4`` and ``read_slang -j 1``, and neither is run in CI. Times are wall clock, the mean
+of three runs, sources stage included:
+
+==============================  ============================================================  ======
+Target                          Result                                                        Time
+==============================  ============================================================  ======
+``make queue-proof``            prove PASS by k-induction, cover PASS (cycles 15 and 16)      3.5 s
+``make queue-proof-bad-input``  prove FAIL on ``allocation_two_free`` in cycle 16, as needed  3.4 s
+==============================  ============================================================  ======
+
+::
+
+  PASS prove
+    successful proof by k-induction.
+  PASS cover
+    reached cover statement replay_queue_top.\u_port.u_queue.u_checks.allocation_at_two_free at replay_queue_checks.sv:27.7-27.73 step 15
+    reached cover statement replay_queue_top.\u_port.u_queue.u_checks.one_entry_free at replay_queue_checks.sv:28.7-28.50 step 16
+
+  FAIL prove: failed assertion replay_queue_top.\u_port.u_queue.u_checks.allocation_two_free at replay_queue_checks.sv:19.7-19.72 step 16
+  queue_proof rejected the bad input as it should
 
 For the two mutants this means:
 
@@ -144,5 +173,5 @@ What was not checked:
 * The proof covers one port and its queue. The block's drive of the port (micro-TLB hits, main-TLB grants and
   results, maintenance marks and the regime drain) is left free, which includes whatever the block does.
 * A queue state loaded through the scan chains is not covered until the next core reset.
-* The proof's harness is not kept in the repository, so CI does not repeat it.
+* CI does not run the proof or its bad input (``make queue-proof``, ``make queue-proof-bad-input``).
 * Coverage and the gate-level runs were not repeated, because neither the RTL nor the bench changed.

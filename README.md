@@ -113,6 +113,7 @@ clone of the same commit in 21 minutes. The record is `runs/release.rst`, and wh
 | `eco/` | the final revision: its patch to `rtl/` and `tb/`, and its design file for the sign-off command |
 | `tb/` | the top-level testbench, its reference model of the translation, the scan and reset benches, and models of the macros and the clock-gating cell |
 | `model/` | Murphi models of the replay and maintenance ordering (`make model`, outside CI) |
+| `formal/` | the proof that replay-queue entry 7 is never allocated, on one port of the final revision's RTL (`make queue-proof`, outside CI) |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts and their settings |
 | `scripts/` | the own sign-off checks (scan shift, four-state reset, targets), the floorplan check and the layout picture |
@@ -142,6 +143,7 @@ this repository. `make model` also needs Rumur.
 | `make signoff` | both revisions from a clean checkout, each followed by the sign-off command and the own checks |
 | `make signoff-checks` | scan shift simulation, four-state reset simulation and the target checks, on the latest layout (`make final-signoff-checks` adds the DEF comparison, the view read-back, the bound properties and the planted faults for the final revision) |
 | `make model` | the Murphi models |
+| `make queue-proof` | the replay-queue proof and its covers with SymbiYosys and Yices (`make queue-proof-bad-input` checks that it fails with the stall threshold at three free entries) |
 | `make final-picture` | `doc/layout.png` from the final revision's routed layout |
 
 `build/` holds every result and is never committed.
