@@ -275,7 +275,7 @@ SIGNOFF_THREADS ?= 4
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 BASE_CI_CHECKS ?= lock,design,bench,coverage
 
-ci: base-ci final-ci
+ci: base-ci final-ci 1ghz-ci queue-proof queue-proof-bad-input
 
 base-ci:
 	$(MAKE) --no-print-directory ci-signoff CI_CHECKS=$(BASE_CI_CHECKS)
@@ -392,6 +392,18 @@ final-ci: $(STAMPS)/$(CHECK_STAGE) compare-bad-input
 	$(FINAL_CI_MAKE) compare-placed
 	$(FINAL_CI_MAKE) ci-early
 	$(FINAL_CI_MAKE) properties properties-bad-input
+
+# The 1 GHz revision has the final revision's RTL and bench, which final-ci has run already. CI holds its own design
+# file and lock, places it at 1,000 ps with its floorplan, and runs the early sign-off on that placement.
+GRADE_CI_MAKE = $(GRADE_MAKE) FROZEN_DEF=$(FLOW_RESULTS)/$(CHECK_STAGE).def
+
+.PHONY: 1ghz-ci
+1ghz-ci: $(STAMPS)/$(CHECK_STAGE)
+	$(GRADE_CI_MAKE) sources
+	$(GRADE_CI_MAKE) ci-signoff CI_CHECKS=lock,design
+	$(GRADE_CI_MAKE) ci-flow
+	$(GRADE_CI_MAKE) compare-placed
+	$(GRADE_CI_MAKE) ci-early
 endif
 
 # The pin-order file lists the signal pins of the final layout edge by edge. The views write it too.

@@ -316,6 +316,13 @@ South, ``rg*``              4 ns            5,965 ps       about 5.7 ns  No cons
 The measured slack, hold buffers on macro inputs, Vt share and IR drop
 are in the run records under runs/.
 
+At the 1 GHz speed grade the period is 1,000 ps and the port delays stay
+as they are, so every internal budget loses 111 ps. A register-to-register
+path may then take about 900 ps. The west ports leave 410 ps in the cycle
+(about 390 ps after derate), the east ports 465 ps (about 440 ps) and the
+north ports 520 ps (about 495 ps). The RTL and its pipeline are unchanged,
+and the difference is met by the Vt mix within the same 32% share.
+
 Cells and the micro-TLB size
 ----------------------------
 

@@ -109,6 +109,28 @@ set crossing_boxes {
 if {[info exists more_crossing_boxes]} {
   lappend crossing_boxes {*}$more_crossing_boxes
 }
+# The detailed placer and the fill step treat a partial blockage as a full one, so the boxes hold no cells and no
+# fill. Cells in a gap between two boxes then form wells that reach no tap, unless a tap column stands in the gap.
+set sorted_boxes [lsort -real -index 0 $crossing_boxes]
+foreach box [lrange $sorted_boxes 0 end-1] next [lrange $sorted_boxes 1 end] {
+  set gap_west [expr {round([lindex $box 1] * $dbu)}]
+  set gap_east [expr {round([lindex $next 0] * $dbu)}]
+  if {$gap_east == $gap_west} {
+    continue
+  }
+  set tapped 0
+  foreach x $tap_columns {
+    if {$x >= $gap_west && $x + $tap_width <= $gap_east} {
+      set tapped 1
+    }
+  }
+  if {!$tapped} {
+    error "crossing boxes $box and $next leave a gap without a tap column"
+  }
+}
+
+# A revision may place the boxes as full blockages (crossing_keepout), so that global placement already plans
+# without them and the cells that it would leave inside are not legalized onto the boxes' edges.
 set placed_boxes {}
 foreach box $crossing_boxes {
   lassign [lmap value $box {expr {round($value * $dbu)}}] west east top
@@ -118,7 +140,15 @@ foreach box $crossing_boxes {
     }
   }
   set region [lmap value [list $west $band_bottom $east $top] {format %.3f [expr {$value / double($dbu)}]}]
-  create_blockage -region $region -max_density $crossing_density
+  if {[info exists crossing_keepout] && $crossing_keepout} {
+    create_blockage -region $region
+  } else {
+    create_blockage -region $region -max_density $crossing_density
+  }
   lappend placed_boxes "{$region}"
 }
-puts "crossing boxes at $crossing_density%: [join $placed_boxes { }]"
+if {[info exists crossing_keepout] && $crossing_keepout} {
+  puts "crossing boxes as full blockages: [join $placed_boxes { }]"
+} else {
+  puts "crossing boxes at $crossing_density%: [join $placed_boxes { }]"
+}
