@@ -1,7 +1,7 @@
 # REVISION
 # REVISION=final builds the final revision in its own folder, from the copy of rtl/ and tb/ that eco/final.patch has
-# changed, in the base revision's floorplan. REVISION=1ghz builds the same RTL at the 1 GHz speed grade, with the
-# tests of eco/1ghz_tests.patch added to its bench, in the same floorplan.
+# changed, in the base revision's floorplan. REVISION=1ghz builds the same RTL and bench at the 1 GHz speed grade, in
+# the same floorplan.
 REVISION ?= base
 BASE_BUILD_DIR ?= build
 ECO_REVISIONS = final 1ghz
@@ -301,7 +301,7 @@ FINAL_GOALS = synth floorplan global-place place cts global-route route eco view
 ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 SOURCE_FILES = $(sort $(shell find rtl tb -type f))
 ECO_PATCHES_final = eco/final.patch
-ECO_PATCHES_1ghz = eco/final.patch $(wildcard eco/1ghz_tests.patch)
+ECO_PATCHES_1ghz = eco/final.patch
 ECO_PATCHES = $(ECO_PATCHES_$(REVISION))
 apply_patches = $(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(FINAL_SOURCES) < $(patch) &&) true
 
@@ -463,15 +463,19 @@ picture: $(STAMPS)/6_final
 	$(call layout_picture,$(FINAL_DIR)/dtlb.def,doc/layout.png,800)
 
 # SIGN-OFF
-# Rebuilds the layout to GDS and the views from this checkout, then runs the sign-off command and the own checks.
+# Rebuilds the layouts to GDS and the views from this checkout, then runs the sign-off command and the own checks.
 # The own checks run even when the sign-off fails, so that every miss is seen; the target fails if either did.
-# The final revision follows the base, whose routed DEF it starts from, and runs even when the base fails.
-.PHONY: signoff
+# The base revision's layout comes first, because the final and 1 GHz revisions start from its routed DEF. Then the
+# released revisions are signed off one after the other, beside the 1 GHz revision, two sign-offs at a time.
+.PHONY: signoff signoff-released
 signoff:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-released 1ghz-signoff-run
+
+signoff-released:
 	$(MAKE) --no-print-directory signoff-run; base=$$?; \
 	$(MAKE) --no-print-directory final-signoff-run; final=$$?; \
-	$(MAKE) --no-print-directory 1ghz-signoff-run; grade=$$?; \
-	test $$base = 0 && test $$final = 0 && test $$grade = 0
+	test $$base = 0 && test $$final = 0
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; echo $$? > $(BUILD_DIR)/signoff.status

@@ -98,8 +98,8 @@ Clocks and resets
 ===============  ====================================================================
 Pin              At the boundary
 ===============  ====================================================================
-``clk``          Core clock, 900 MHz, shared with the AGUs, L1 tags, L2 port and
-                 maintenance sequencer
+``clk``          Core clock, 900 MHz (1 GHz for the 1 GHz part), shared with the AGUs,
+                 L1 tags, L2 port and maintenance sequencer
 ``reg_clk``      Register-ring clock, 100 MHz, asynchronous to ``clk``, at its own pin
 ``rst_n``        Core reset, active low, shared with the AGUs, L2 port and maintenance
                  sequencer
@@ -195,6 +195,38 @@ internal hold paths a few picoseconds worse than the block alone. That
 margin is what the block leaves for it. We have not run flat timing at a
 top, so the top should check hold flat with ``dtlb.v`` and
 ``dtlb_fast.spef`` rather than rely on the timing model alone.
+
+The 1 GHz part
+--------------
+
+The 1 GHz part is the final revision laid out again for a core clock of
+1.000 ns, and is handed over as release 1.1. Its RTL, pins, pin order,
+outline and macro placement are those of the final revision, so its
+abstract has the same pins and the neighbours keep their budgets in
+picoseconds. ``make 1ghz-views`` writes the same set of views into
+``build/1ghz/views/``, and ``make 1ghz-views-check`` reads them back.
+Its functional constraints have ``clk`` at 1.000 ns and the shift mode is
+unchanged. What differs for the top, from run 1ghz-12:
+
+===============================  ====================  ====================
+Figure                           Release 1.0           Release 1.1
+===============================  ====================  ====================
+Core clock period                1.111 ns              1.000 ns
+Setup slack at SS                +73.7 ps              +66.4 ps
+Hold slack at FF                 +6.9 ps               +7.1 ps
+SLVT share                       2.0%                  24.2%
+Static IR drop, VDD              1.44% (10.1 mV)       1.53% (10.7 mV)
+Power, workload run, TT          53.0 mW               56.0 mW
+Leakage at TT                    not recorded          1.26 mW
+===============================  ====================  ====================
+
+The top's grid and bumps can take up to 1.47% of the supply on VDD for
+the 1 GHz part, about 10 mV at TT. The block leaves a hold margin of
++7.1 ps at FF for flat timing at the top, and as for release 1.0 the top
+should check hold flat with ``dtlb.v`` and ``dtlb_fast.spef``. The
+macros' typical-only view makes power and IR drop estimates here too.
+Leakage was reported at TT only, and it is higher at the slow corner's
+temperature.
 
 Functional limits
 -----------------

@@ -77,17 +77,90 @@ The extra rounds of run 1ghz-2 stopped at 4 edges, so the cause is where the cel
 moved the pile-up and its overflow west, to the west edge of box 1, and runs 1ghz-5 to 1ghz-7 moved it to the strap
 columns at x 82 and 88 um. The outcome follows the box edges to within a micron, because every box edge gathers the
 cells that the box turns away, and a strap column every 6 um is never far. Run 1ghz-4 routed with no overflow after
-the repairs, and we kept its box. Its edges are typed in ``flow/floorplan_1ghz.tcl``, as set around the overflow of
-run 1ghz-1, and the flow checks them against the tap columns as it does the final revision's boxes.
+the repairs, and its box went into the revision's floorplan script (run 1ghz-8 below), with its edges typed as set
+around the overflow of run 1ghz-1.
 
 Run 1ghz-4 was routed to GDS. Detailed routing and the ECO ended with 0 violations. The flow's extracted slack was
 +59.2 ps before the ECO and +50.3 ps after it, whose hold repair took hold from +5.9 to +8.2 ps. The sign-off timer
 on that layout (``--only slack,electrical``) gave setup +60.8 ps and hold +8.1 ps, with every slew, capacitance and
 fanout limit met.
 
-Sign-off (run 1ghz-8)
----------------------
+Untapped wells (run 1ghz-8)
+---------------------------
 
-Run 1ghz-8 laid out commit bf5b43c, in which the box of run 1ghz-4 is part of the 1 GHz revision's floorplan script,
-from synthesis to GDS in 6 minutes at 4 threads. The routed DEF is byte-identical to that of run 1ghz-4
-(md5 77b29df494d895454d5ceeb8cb743c47).
+Run 1ghz-8 laid out commit bf5b43c, in which the box of run 1ghz-4 is part of the revision's floorplan script, and
+its routed DEF was byte-identical to that of run 1ghz-4 (md5 77b29df494d895454d5ceeb8cb743c47). The full sign-off
+failed LVS, and we stopped it there::
+
+   FAIL  lvs          6 of 7 items passed, 558 s
+           fail wells: 23 n-wells reach no tap (fill every row): 58.158,100.71 um, 58.158,100.17 um, ...
+
+The fifth box started at x 58.3 um and box 2 ends at x 58 um. The DEF shows inverters and fill in that 0.3 um gap,
+and no cell or fill at all inside either box: the detailed placer and the fill step treat a partial blockage as a full
+one. The cells in the gap therefore had wells joined to nothing. The same reading explains the pile-up. Global
+placement left 15 to 20% of the cells inside the boxes, as their 35% allows, and legalization then put them on the
+nearest free rows, which are the boxes' edges (density map of ``3_3_place_gp`` against ``3_5_place_dp``).
+
+Boxes as full blockages (runs 1ghz-9 to 1ghz-11)
+------------------------------------------------
+
+==========  =============================================================  ==========  ===========  =========
+Run         Change                                                         First pass  After the    Setup
+                                                                                       repairs      (ps)
+==========  =============================================================  ==========  ===========  =========
+1ghz-9      the fifth box against box 2, x 58 to 66.5 um, at 35%           4           4            +22.7
+1ghz-10     the four boxes of the final revision as full blockages         2           2            +32.4
+1ghz-11     five boxes as full blockages, the fifth against box 2          1           0            +34.6
+==========  =============================================================  ==========  ===========  =========
+
+As full blockages the boxes are known to global placement, which spreads the band's cells around them, and the
+density of the placed rows then equals that of global placement, at most about 60% in the band. Run 1ghz-11 routed
+with 0 violations, at +57.8 ps of setup before and after the ECO, whose hold repair took hold from +3.0 to +7.6 ps.
+``flow/floorplan_1ghz.tcl`` sets ``crossing_keepout`` and the fifth box, and the final revision's script places its
+own four boxes as before. That script now also stops when two boxes leave a gap without a tap column between them.
+With the fifth box of run 1ghz-8 it stops with::
+
+   Error: floorplan.tcl, 117 crossing boxes 51.3 58 125 and 58.3 66.5 104 leave a gap without a tap column
+
+Sign-off (run 1ghz-12)
+----------------------
+
+Run 1ghz-12 laid out commit 416ffd1 from synthesis to GDS in 6 minutes at 4 threads. Its routed DEF is
+byte-identical to that of run 1ghz-11 (md5 ab18a970f690a94082d46db49e738ba4). The sign-off command ran with
+``--record`` at 8 threads in 47 minutes, and the own checks (``make -k 1ghz-signoff-checks``) beside it::
+
+   SIGNOFF PASS dtlb-1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=56.031 period_ns=1 setup_slack_ns=0.066429 hold_slack_ns=0.007127 ...
+
+====================================  ====================  ====================
+Figure                                final-4 (1,111 ps)    1ghz-12 (1,000 ps)
+====================================  ====================  ====================
+Setup slack, func, SS                 +73.7 ps              +66.4 ps
+Setup slack, shift, SS                +785.8 ps             +782.8 ps
+Hold slack, FF, both modes            +6.9 ps               +7.1 ps
+Skew at port registers, clk, SS       9.7 ps                9.4 ps
+SLVT share (own check)                2.0% of 56,782        24.2% of 60,347
+IR drop, worst rail                   1.44%                 1.53% (10.7 mV)
+Power, workload run, TT               53.0 mW               56.0 mW
+Leakage at TT                         not recorded          1.26 mW
+Cells, synthesis and layout           46,633 and 56,782     46,411 and 60,347
+Utilization with taps                 58.5%                 59.6%
+Global-route overflow, first pass     0                     1 edge, 0 after the repairs
+Coverage, lines and branches          99.7%, 97.0%          99.7%, 97.0%
+Mutants, all and control              28/30, 15/20          28/30, 15/20
+====================================  ====================  ====================
+
+The worst setup path is now ``u_mtlb.m2_valid`` into the clock-gate enable of micro-TLB entry 17, the M2 register
+into the refill, which was also the worst class at global route. The shift mode's worst path is still the register
+port's crossing register (``u_reg_port.request_addr[2]`` to ``access_addr[2]``), and hold is set by ``rg_wdata[10]``
+into ``u_reg_port.request_wdata[10]``. The macros' power is 50.8 mW of the 56.0 mW, and the rest grows with the
+clock and the SLVT cells. DRC found no marker outside the 20 rules that stock blocks break, on the 59 of 294 windows
+that the command draws. The ``[frozen]`` check found no change of ports, pins, pin order or outline.
+
+The own checks passed on the same layout: the DEF comparison with the base revision (641 pins, 8 macros), the view
+read-back (largest arc difference 4.36 ps at SS and 2.14 ps at FF, within the bounds), the bound properties over
+all 12 bench runs and all 11 planted faults, scan shift through all 8 chains in 1,596 cycles, four-state reset with
+13 control outputs known, and the targets (SLVT 24.2%, skew at the port registers within 11 ps of the mean).
+
+Not run: flat timing with a top, and the models. Paths through the macros, their power and the IR drop rest on the
+macros' typical-only view, so those figures are estimates.

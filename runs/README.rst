@@ -241,6 +241,127 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,633 (56,782 routed)
      - 6,757
      - 58.5%
+   * - 1ghz-1
+     - ac497e9
+     - global route, the final revision's settings at 1,000 ps
+     - +32.8
+     - 0
+     - +6.4
+     - 4 (10 after the repairs)
+     - n/a
+     - 46,411
+     - 6,759
+     - n/a
+   * - 1ghz-2
+     - 318824a
+     - global route, three more incremental rounds
+     - +32.8
+     - 0
+     - +6.4
+     - 4 (4)
+     - n/a
+     - 46,411
+     - 6,759
+     - n/a
+   * - 1ghz-3
+     - before bf5b43c
+     - global route, a box over the mouth of channel A
+     - +25.9
+     - 0
+     - +5.0
+     - 6 (2)
+     - n/a
+     - 46,411
+     - 6,759
+     - n/a
+   * - 1ghz-4
+     - before bf5b43c
+     - routed, ECO, final; sign-off timer only
+     - +60.8
+     - 0
+     - +8.1
+     - 3 (0)
+     - 0
+     - 46,411
+     - 6,759
+     - n/a
+   * - 1ghz-5
+     - before bf5b43c
+     - global route, the western boxes continued to way 0's halo
+     - +30.9
+     - 0
+     - +6.7
+     - 2 (2)
+     - n/a
+     - 46,411
+     - 6,759
+     - n/a
+   * - 1ghz-6
+     - before bf5b43c
+     - global route, the same a micron wider
+     - +30.7
+     - 0
+     - +5.7
+     - 6 (7)
+     - n/a
+     - 46,411
+     - 6,759
+     - n/a
+   * - 1ghz-7
+     - before bf5b43c
+     - global route, the same to y 98 um
+     - +19.7
+     - 0
+     - +6.2
+     - 12 (9)
+     - n/a
+     - 46,411
+     - 6,759
+     - n/a
+   * - 1ghz-8
+     - bf5b43c
+     - routed, views, sign-off stopped after LVS failed (untapped wells)
+     - +60.8
+     - 0
+     - +8.1
+     - 3 (0)
+     - 0
+     - 46,411 (59,292 routed)
+     - 6,759
+     - 59.1%
+   * - 1ghz-9
+     - before 416ffd1
+     - global route, the fifth box against box 2
+     - +22.7
+     - 0
+     - +5.3
+     - 4 (4)
+     - n/a
+     - 46,411
+     - 6,759
+     - n/a
+   * - 1ghz-10
+     - before 416ffd1
+     - global route, the four boxes as full blockages
+     - +32.4
+     - 0
+     - +7.0
+     - 2 (2)
+     - n/a
+     - 46,411
+     - 6,759
+     - n/a
+   * - 1ghz-11
+     - before 416ffd1
+     - routed, ECO, final, five boxes as full blockages
+     - +57.8
+     - 0
+     - +7.6
+     - 1 (0)
+     - 0
+     - 46,411
+     - 6,759
+     - n/a
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
@@ -249,6 +370,11 @@ the flow's own single-corner reports with extracted parasitics (setup at SS, hol
 the sign-off command's, as are those of the final runs. runs/signoff.csv holds the figures of run freeze-2 (rows
 ``dtlb``) and of run final-4 (rows ``dtlb-final``), written by the sign-off command. The final revision's utilization
 counts its routed cells over the frozen core, which was sized from the base netlist.
+
+The 1 GHz runs give the first pass's overflow and, in parentheses, the edges left after the repairs' incremental
+rounds. Their setup and hold are the flow's at global route, except for the routed runs: the sign-off timer's for
+1ghz-4 and 1ghz-8 (the same layout), the flow's extracted figures for 1ghz-11, and the sign-off command's for
+1ghz-12. Their cells and cell area are those of the synthesis at 1,000 ps.
 
 Records
 -------
@@ -263,3 +389,4 @@ Records
 - `final <final.rst>`_: the final revision in the frozen outline, and its sign-off runs.
 - `route-overflow <route-overflow.rst>`_: the final revision's global-route overflow, located and removed.
 - `release <release.rst>`_: the clean-clone run of release 1.0.
+- `1ghz <1ghz.rst>`_: the final revision at the 1 GHz speed grade, its failing classes, closure and sign-off.

@@ -6,61 +6,64 @@ maintenance sequencer to the north and the register ring to the south. Each look
 ASID, VMID, security state and access type in every cycle. A micro-TLB hit returns the PA, attributes and permission
 result three cycles later. A miss is answered again by replay, from the 1,024-entry main TLB or from a stage-1 and
 nested stage-2 table walk with eight walks in flight. Maintenance invalidates all, by VMID, ASID, VA or VA range. The
-block is one flat level in ASAP7 at 900 MHz, with 20 micro-TLB entries, four 256x128 main-TLB macros and four 128x64
-walk-cache macros.
+block is one flat level in ASAP7 at 900 MHz, and at 1 GHz in its faster speed grade, with 20 micro-TLB entries, four
+256x128 main-TLB macros and four 128x64 walk-cache macros.
 
-The block has two revisions with the same pins, outline and macro placement. The base revision was signed off first
-and its RTL is frozen. The final revision adds range invalidation and the fixes of two later design reviews, as one
-patch in `eco/`, and is the one handed over as release 1.0.
+The block has two revisions and a speed grade, all with the same pins, outline and macro placement. The base revision
+was signed off first and its RTL is frozen. The final revision adds range invalidation and the fixes of two later
+design reviews, as one patch in `eco/`, and was handed over as release 1.0 at 900 MHz. The 1 GHz revision is the same
+final revision, RTL and bench unchanged, laid out again for a 1.000 ns core clock, and is handed over as release 1.1.
 
 ![Floorplan of the final revision, cells coloured by unit: lookup ports and micro-TLB in the west, main-TLB ways on the south edge with the replay queues in their channels, walker and walk cache in the north, results in the east](doc/layout.png)
 
 ## Targets and results
 
-Figures of the final revision are from run final-4 (commit 23d6be5), those of the base revision from run freeze-2
-(commit 24bd3c2); see `runs/`. Paths through the macros and the macros' power rest on their typical-only timing view
+Figures of the 1 GHz revision are from run 1ghz-12 (commit 416ffd1), those of the final revision from run final-4
+(commit 23d6be5), those of the base revision from run freeze-2 (commit 24bd3c2); see `runs/`. Paths through the macros and the macros' power rest on their typical-only timing view
 with a 10% derate, so those figures are estimates.
 
-| Target | Required | Final revision | Base revision | Source |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns) | setup slack +73.7 ps (functional), +785.8 ps (shift) | +86.3 ps, +800 ps | sign-off timing |
-| Hold at FF, 8 ps uncertainty | no negative slack | +6.9 ps (both modes) | +10.0 ps | sign-off timing |
-| Register clock, asynchronous | 100 MHz | met; crossings through two-flop synchronizers, 1 ns bounds | met | sign-off timing and crossings |
-| Modes | functional and scan shift | both timed at SS, TT and FF | the same | sign-off timing |
-| Port budgets | west 555 ps in, east 500 ps out, north 445 ps, south 4 ns | as constrained; skew at port registers 9.7 ps | 10.8 ps | sign-off sdc and clocks |
-| SLVT share | at most 32% of cells | 2.0% of 56,782 cells | 1.8% of 50,698 | `make final-check-targets` |
-| Outline | about 1.6:1, long side east-west, 50% utilization of the base netlist | frozen: die 209.74 x 131.76 um (27,635 um2, goal at most 27,640), core 207.58 x 129.60 um; 58.5% routed | derived at freeze: 50.0% with the base netlist, 56.1% routed | `make check-targets`, sign-off placement |
-| Same outline, pins and macros as the base | unchanged | 0 changes of outline, 641 pins, pin order and 8 macros | reference | sign-off frozen, `make final-compare` |
-| Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, straps on M8 and M9 | the same | sign-off routing |
-| Global routing | no overflow before detailed routing | 0 edges after the first pass (232 in run final-3) | 109 edges | flow log, `runs/route-overflow.rst` |
-| Static IR drop | 3% per rail | 1.44% (10.1 mV), fed at the block's M9 pins | 1.59% | sign-off ir |
-| Micro-TLB hit latency | at most 4 cycles | 3 cycles | 3 | bench run workload |
-| Main-TLB hit latency | at most 8 cycles | 7 cycles | 7 | bench run workload |
-| Translations per cycle on micro-TLB hits | 2 | 2.0 | 2.0 | bench run workload |
-| Main-TLB lookups per cycle | 1 | 1.0 | 1.0 | bench run workload |
-| Walks in flight | 8 | 8 | 8 | bench run workload |
-| Cells | about 48,000 base, about 52,000 final (ceiling 96,000) | 46,633 synthesized, 56,782 routed | 41,935 and 50,698 | sign-off size, placement |
-| DRC, LVS | clean | DRC: no marker outside the 19 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | the same, 17 rules | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 99.7% of lines, 97.0% of branches | 99.7%, 96.7% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20; every survivor has a proof by bound assertion (`runs/mutants.rst`) | 28 of 30, 16 of 20 | sign-off mutants |
-| Power | reported | 53.0 mW on the workload run, 48.6 mW of it in the macros | 52.8 mW | sign-off power |
+| Target | Required | 1 GHz revision | Final revision | Base revision | Source |
+|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns); 1 GHz (1.000 ns) for the 1 GHz revision | setup slack +66.4 ps (functional), +782.8 ps (shift) | +73.7 ps, +785.8 ps | +86.3 ps, +800 ps | sign-off timing |
+| Hold at FF, 8 ps uncertainty | no negative slack | +7.1 ps (both modes) | +6.9 ps | +10.0 ps | sign-off timing |
+| Register clock, asynchronous | 100 MHz | met; crossings through two-flop synchronizers, 1 ns bounds | met | met | sign-off timing and crossings |
+| Modes | functional and scan shift | both timed at SS, TT and FF | the same | the same | sign-off timing |
+| Port budgets | west 555 ps in, east 500 ps out, north 445 ps, south 4 ns | as constrained; skew at port registers 9.4 ps | 9.7 ps | 10.8 ps | sign-off sdc and clocks |
+| SLVT share | at most 32% of cells | 24.2% of 60,347 cells | 2.0% of 56,782 | 1.8% of 50,698 | `make 1ghz-check-targets` |
+| Outline | about 1.6:1, long side east-west, 50% utilization of the base netlist | frozen: die 209.74 x 131.76 um (27,635 um2, goal at most 27,640), core 207.58 x 129.60 um; 59.6% routed | 58.5% routed | derived at freeze: 50.0% with the base netlist, 56.1% routed | `make check-targets`, sign-off placement |
+| Same outline, pins and macros as the base | unchanged | 0 changes of outline, 641 pins, pin order and 8 macros | the same | reference | sign-off frozen, `make 1ghz-compare` |
+| Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, straps on M8 and M9 | the same | the same | sign-off routing |
+| Global routing | no overflow before detailed routing | 1 edge after the first pass, 0 after the repairs (4 and 10 in run 1ghz-1) | 0 edges after the first pass | 109 edges | flow log, `runs/1ghz.rst` |
+| Static IR drop | 3% per rail | 1.53% (10.7 mV), fed at the block's M9 pins | 1.44% | 1.59% | sign-off ir |
+| Micro-TLB hit latency | at most 4 cycles | 3 cycles | 3 | 3 | bench run workload |
+| Main-TLB hit latency | at most 8 cycles | 7 cycles | 7 | 7 | bench run workload |
+| Translations per cycle on micro-TLB hits | 2 | 2.0 | 2.0 | 2.0 | bench run workload |
+| Main-TLB lookups per cycle | 1 | 1.0 | 1.0 | 1.0 | bench run workload |
+| Walks in flight | 8 | 8 | 8 | 8 | bench run workload |
+| Cells | about 48,000 base, about 52,000 final (ceilings 96,000 and 104,000) | 46,411 synthesized, 60,347 routed | 46,633 and 56,782 | 41,935 and 50,698 | sign-off size, placement |
+| DRC, LVS | clean | DRC: no marker outside the 20 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | the same, 19 rules | the same, 17 rules | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 99.7% of lines, 97.0% of branches | 99.7%, 97.0% | 99.7%, 96.7% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20, the same survivors as the final revision | 28 of 30, 15 of 20; 92 and 108 are answered by a proof that replay-queue entry 7 is never allocated (`make queue-proof`), the other five by bound assertions that hold over the bench's twelve runs, which is a check over those runs and not a proof (`runs/mutants.rst`) | 28 of 30, 16 of 20 | sign-off mutants |
+| Power | reported | 56.0 mW on the workload run, 50.8 mW of it in the macros | 53.0 mW, 48.6 mW | 52.8 mW | sign-off power |
 
 ## Status
 
-Both revisions are signed off, and the final revision is released as 1.0, from one clean run of the release commit
-(Release 1.0 below).
+All three are signed off. The 1 GHz revision closed at 1 GHz on its first layout, and its global-route overflow was
+removed at its cause (`runs/1ghz.rst`).
 
-- The final revision's layout of commit 23d6be5 (run final-4) gave SIGNOFF PASS, 29 checks passed, with the
-  `[frozen]` table holding ports, pins, pin order and outline to the base revision's layout, and wrote the record
-  in `runs/signoff.csv`. Its own checks passed on the same layout: DEF comparison, read-back of every hand-off view,
+- The 1 GHz revision's layout of commit 416ffd1 (run 1ghz-12) gave SIGNOFF PASS, 29 checks passed, with the
+  `[frozen]` table holding ports, pins, pin order and outline to the base revision's layout, and wrote its record in
+  `runs/signoff.csv`. Its own checks passed on the same layout: DEF comparison, read-back of every hand-off view,
   the bench with the bound properties and the 11 planted faults, scan shift through all eight chains, four-state
-  reset, utilization, SLVT share and skew at the port registers. Its first global-route pass ends with no overflow
-  (232 edges before, `runs/route-overflow.rst`).
+  reset, utilization, SLVT share and skew at the port registers.
+- The final revision's layout of commit 23d6be5 (run final-4) gave SIGNOFF PASS and is released as 1.0 (Release 1.0
+  below). Its RTL, bench and layout are unchanged, and a rebuild at commit 43c2ca9 gave the same routed DEF
+  (`runs/route-overflow.rst`).
 - The base revision gave SIGNOFF PASS in run freeze-2 and again in run release-1. Its RTL, bench and layout
   settings are unchanged.
 
 Revision points (a checkout holds no tags, so the commits are given in full; the tags `base-signoff`,
-`final-signoff` and `v1.0` name the same commits where they exist):
+`final-signoff`, `v1.0` and `1ghz-signoff` name the same commits where they exist):
 
 | Revision | Commit | Signed off by |
 |---|---|---|
@@ -68,6 +71,7 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | Final (before the closure) | `c370c602ad08adb0b36957dbb425e8f8a7724faa` | run final-3 |
 | Final (closure, tag `final-signoff`) | `c924f77e74eb9659c95b4e845db48582a8c22d44` | run final-4 (layout of commit 23d6be5, record written at this commit) |
 | Release 1.0 (final revision, tag `v1.0`) | `61e9ecee8a7f74a190eef54d42a99975acf8750e` | run release-1, both revisions and `--release` |
+| 1 GHz (closure, tag `1ghz-signoff`) | `416ffd10441ddabb44a6fa37046fe9cad14a84d6` | run 1ghz-12 (layout of this commit, record written after it) |
 
 Open:
 
@@ -78,12 +82,19 @@ Open:
   secure translation to non-secure memory cannot be reported (S6).
 - The base revision keeps the faults that the later reviews found (S1, S3 to S6 and F1). They are fixed in the final
   revision only; the interface specification lists the differences.
-- Seven mutants survive in the final revision (28 of 30 and 15 of 20 caught). No test at the pins can see them, and
-  for each a bound assertion shows that the condition it changes never arises in the bench, failing on a planted
-  fault that brings it about. These are proofs over the bench's runs, not formal proofs.
+- Seven mutants survive in the final and 1 GHz revisions (28 of 30 and 15 of 20 caught). No test at the pins can
+  see them. Mutants 92 and 108 rest on a proof by induction that replay-queue entry 7 is never allocated, because
+  the stall keeps two entries free at every allocation (`make queue-proof`). For the other five a bound assertion
+  shows that the condition it changes never arises in the bench, failing on a planted fault that brings it about.
+  These five are checks over the bench's twelve runs, not proofs.
+- Entry 7 of each replay queue is never used, so each queue carries one entry of area to recover, about 290 cells
+  (157 registers and clock gates, 134 gates in the 1 GHz netlist). The RTL is frozen with it.
 - The micro-TLB is placed in two halves, at the lookup pins and at the result pins, and their traffic crowds the band
-  north of the main-TLB macros. Boxes of lower density there clear the global-route overflow; a fence for the
-  micro-TLB was not tried.
+  north of the main-TLB macros. Boxes there clear the global-route overflow; a fence for the micro-TLB was not tried.
+- The edges of the crossing boxes are typed, as they were set around the overflow of the closure layouts. Their band
+  and the tap columns are found by query, and no rule of the floorplan gives the other edges exactly without moving
+  the released layout (`runs/route-overflow.rst`).
+- The 1 GHz revision's power (56.0 mW) and leakage are reported at TT only.
 - The macros have a typical timing view only, so their paths, power and IR drop are estimates. Flat timing with a top
   was not run.
 - The base revision has about 41,900 cells against the planned 48,000, with the micro-TLB at its 20-entry maximum, and
@@ -110,10 +121,10 @@ clone of the same commit in 21 minutes. The record is `runs/release.rst`, and wh
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the base revision, frozen, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `eco/` | the final revision: its patch to `rtl/` and `tb/`, and its design file for the sign-off command |
+| `eco/` | the final revision: its patch to `rtl/` and `tb/`, and the design files of the final and 1 GHz revisions for the sign-off command |
 | `tb/` | the top-level testbench, its reference model of the translation, the scan and reset benches, and models of the macros and the clock-gating cell |
 | `model/` | Murphi models of the replay and maintenance ordering (`make model`, outside CI) |
-| `formal/` | the proof that replay-queue entry 7 is never allocated, on one port of the final revision's RTL (`make queue-proof`, outside CI) |
+| `formal/` | the proof that replay-queue entry 7 is never allocated, on one port of the final revision's RTL (`make queue-proof`) |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts and their settings |
 | `scripts/` | the own sign-off checks (scan shift, four-state reset, targets), the floorplan check and the layout picture |
@@ -132,7 +143,7 @@ this repository. `make model` also needs Rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for the final revision, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the DEF comparison and the equivalence proof, and the early sign-off of the placed layout; for the frozen base revision, lock, design, bench and coverage, and its placement with the placement and floorplan checks |
+| `make ci` | the test command: for the 1 GHz revision, lock and design, its placement at 1.000 ns with the placement, floorplan and equivalence checks, the DEF comparison and the early sign-off; the replay-queue proof and its bad input; for the final revision, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the DEF comparison and the equivalence proof, and the early sign-off of the placed layout; for the frozen base revision, lock, design, bench and coverage, and its placement with the placement and floorplan checks |
 | `make views` | synthesis to GDS, and the hand-off views in `build/views/` (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode, pin-order file `dtlb_pins.tsv`) |
 | `make final-views` | the same for the final revision in `build/final/views/` |
 | `make final-views-check` | reads the final revision's views back (`make views-check` for the base revision's) |
@@ -140,11 +151,13 @@ this repository. `make model` also needs Rumur.
 | `make final-properties-planted` | each fault of `tests/planted/` must make the bench or a bound assertion fail with its own line |
 | `make final-congestion-map` | reruns the first global-route pass and draws its overflowed edges over the floorplan |
 | `make final-compare` | the outline, every pin and every macro of the final revision's routed DEF against the base revision's |
-| `make signoff` | both revisions from a clean checkout, each followed by the sign-off command and the own checks |
+| `make signoff` | the base, final and 1 GHz revisions from a clean checkout, each followed by the sign-off command and the own checks; the released revisions run one after the other, beside the 1 GHz revision |
 | `make signoff-checks` | scan shift simulation, four-state reset simulation and the target checks, on the latest layout (`make final-signoff-checks` adds the DEF comparison, the view read-back, the bound properties and the planted faults for the final revision) |
 | `make model` | the Murphi models |
 | `make queue-proof` | the replay-queue proof and its covers with SymbiYosys and Yices (`make queue-proof-bad-input` checks that it fails with the stall threshold at three free entries) |
 | `make final-picture` | `doc/layout.png` from the final revision's routed layout |
+| `make 1ghz-gds`, `make 1ghz-views`, `make 1ghz-signoff-run` | the 1 GHz revision to GDS, its views in `build/1ghz/views/`, and its sign-off with the own checks; every `final-*` goal has a `1ghz-*` twin |
+| `make 1ghz-timing-classes ENDPOINTS_STAGE=3_place ENDPOINTS_SLACK=0` | a stage's setup endpoints below a slack, sorted into the timing plan's classes with their logic depth |
 
 `build/` holds every result and is never committed.
 
@@ -160,4 +173,15 @@ its own locked limits (`signoff/dtlb-final.limits.toml`, the same targets with a
 base layout. `scripts/compare_def.py` checks the outline, every pin and every macro of the two DEFs. CI places the
 base revision only, so its final flow reads the floorplan from the base revision's placed DEF and compares its own
 placed DEF with that one.
+
+## 1 GHz revision
+
+`make 1ghz-*` builds the final revision's RTL in `build/1ghz/`, with `CORE_PERIOD=1000` in the environment, which
+sets the core period of `constraints/dtlb_func.sdc` (1,111 ps without it). Its RTL and bench are the final
+revision's. Its layout differs from the final revision's in two settings:
+`flow/floorplan_1ghz.tcl` places the crossing boxes as full blockages and adds a fifth over the strap columns east of
+main-TLB way 0, and `flow/global_route_1ghz.tcl` writes the endpoints within 50 ps on global routes for
+`scripts/timing_classes.py`. `signoff/dtlb-1ghz.toml` signs it off with its locked limits
+(`signoff/dtlb-1ghz.limits.toml`, the final revision's at 1.0 ns), `eco/design_1ghz.json` and the same `[frozen]`
+table against the base layout.
 
