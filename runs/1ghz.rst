@@ -74,9 +74,10 @@ Run       Change                                                                
 ========  ====================================================================  ==========  ===========  =========
 
 The extra rounds of run 1ghz-2 stopped at 4 edges, so the cause is where the cells stand, not the router. Run 1ghz-3
-moved the pile-up and its overflow west, to the west edge of box 1, and runs 1ghz-5 to 1ghz-7 moved it to the strap
-columns at x 82 and 88 um. The outcome follows the box edges to within a micron, because every box edge gathers the
-cells that the box turns away, and a strap column every 6 um is never far. Run 1ghz-4 routed with no overflow after
+moved the overflow west, to x 40 and 46 um beside box 1 and way 0, and run 1ghz-5 moved it east, to the strap column
+at x 88 um above box 3. We did not locate the edges of runs 1ghz-6 and 1ghz-7. The outcome follows the box edges to
+within a micron, because every box edge gathers the cells that the box turns away (see run 1ghz-8 below), and a strap
+column every 6 um is never far. Run 1ghz-4 routed with no overflow after
 the repairs, and its box went into the revision's floorplan script (run 1ghz-8 below), with its edges typed as set
 around the overflow of run 1ghz-1.
 
@@ -150,6 +151,19 @@ Coverage, lines and branches          99.7%, 97.0%          99.7%, 97.0%
 Mutants, all and control              28/30, 15/20          28/30, 15/20
 ====================================  ====================  ====================
 
+The classes after the fix, from the endpoints that the global-route hook of run 1ghz-12 wrote (global-route
+parasitics, every endpoint within 50 ps, worst +34.6 ps): none fails, and the M2 loop into the micro-TLB sets the
+margin, as it did in run 1ghz-1.
+
+================================================  =====  ==========  =========  =========  =============
+Class (run 1ghz-12, global route)                 Count  Worst (ps)  TNS (ps)   Depth max  Depth median
+================================================  =====  ==========  =========  =========  =============
+M2 into replay queues and micro-TLB refill        10     +34.6       0          27         25
+Range end and maintenance                         1      +39.0       0          17         17
+P0 micro-TLB compare and select                   6      +47.3       0          21         21
+Upkeep, M1, MS, P1, walker, registers             0
+================================================  =====  ==========  =========  =========  =============
+
 The worst setup path is now ``u_mtlb.m2_valid`` into the clock-gate enable of micro-TLB entry 17, the M2 register
 into the refill, which was also the worst class at global route. The shift mode's worst path is still the register
 port's crossing register (``u_reg_port.request_addr[2]`` to ``access_addr[2]``), and hold is set by ``rg_wdata[10]``
@@ -161,6 +175,10 @@ The own checks passed on the same layout: the DEF comparison with the base revis
 read-back (largest arc difference 4.36 ps at SS and 2.14 ps at FF, within the bounds), the bound properties over
 all 12 bench runs and all 11 planted faults, scan shift through all 8 chains in 1,596 cycles, four-state reset with
 13 control outputs known, and the targets (SLVT 24.2%, skew at the port registers within 11 ps of the mean).
+
+Not tried, because no class failed once the flow had repaired it: a region for the micro-TLB, useful skew at the
+macros and the replay-queue entries, more sizing or buffering of the long crossings, and any change of the RTL. The
+flow's setup margin (10 ps) and hold margin (5 ps) are those of the final revision.
 
 Not run: flat timing with a top, and the models. Paths through the macros, their power and the IR drop rest on the
 macros' typical-only view, so those figures are estimates.

@@ -362,6 +362,17 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,411
      - 6,759
      - n/a
+   * - 1ghz-12
+     - 416ffd1
+     - routed, ECO, final, views, sign-off (1 GHz revision)
+     - +66.4
+     - 0
+     - +7.1
+     - 1 (0)
+     - 0
+     - 46,411 (60,347 routed)
+     - 6,759
+     - 59.6%
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
