@@ -14,7 +14,7 @@ was signed off first and its RTL is frozen. The final revision adds range invali
 design reviews, as one patch in `eco/`, and was handed over as release 1.0 at 900 MHz. The 1 GHz revision is the same
 final revision, RTL and bench unchanged, laid out again for a 1.000 ns core clock, and is handed over as release 1.1.
 
-![Floorplan of the final revision, cells coloured by unit: lookup ports and micro-TLB in the west, main-TLB ways on the south edge with the replay queues in their channels, walker and walk cache in the north, results in the east](doc/layout.png)
+![Floorplan of the 1 GHz revision, cells coloured by unit: lookup ports and micro-TLB in the west, main-TLB ways on the south edge with the replay queues in their channels, the crossing boxes empty above the ways, walker and walk cache in the north, results in the east](doc/layout.png)
 
 ## Targets and results
 
@@ -155,7 +155,7 @@ this repository. `make model` also needs Rumur.
 | `make signoff-checks` | scan shift simulation, four-state reset simulation and the target checks, on the latest layout (`make final-signoff-checks` adds the DEF comparison, the view read-back, the bound properties and the planted faults for the final revision) |
 | `make model` | the Murphi models |
 | `make queue-proof` | the replay-queue proof and its covers with SymbiYosys and Yices (`make queue-proof-bad-input` checks that it fails with the stall threshold at three free entries) |
-| `make final-picture` | `doc/layout.png` from the final revision's routed layout |
+| `make 1ghz-picture` | `doc/layout.png` from the 1 GHz revision's routed layout (`make final-picture` draws the final revision's, as in release 1.0) |
 | `make 1ghz-gds`, `make 1ghz-views`, `make 1ghz-signoff-run` | the 1 GHz revision to GDS, its views in `build/1ghz/views/`, and its sign-off with the own checks; every `final-*` goal has a `1ghz-*` twin |
 | `make 1ghz-timing-classes ENDPOINTS_STAGE=3_place ENDPOINTS_SLACK=0` | a stage's setup endpoints below a slack, sorted into the timing plan's classes with their logic depth |
 
