@@ -373,6 +373,39 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,411 (60,347 routed)
      - 6,759
      - 59.6%
+   * - release-2 (base)
+     - e4fcc0f
+     - clean clone, routed, views, sign-off
+     - +86.3
+     - 0
+     - +10.0
+     - 109
+     - 0
+     - 41,943 (50,698 routed)
+     - 6,206
+     - 56.1%
+   * - release-2 (final)
+     - e4fcc0f
+     - clean clone, routed, views, sign-off
+     - +73.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 46,633 (56,782 routed)
+     - 6,757
+     - 58.5%
+   * - release-2 (1 GHz)
+     - e4fcc0f
+     - clean clone, routed, views, sign-off and --release
+     - +66.4
+     - 0
+     - +7.1
+     - 1 (0)
+     - 0
+     - 46,411 (60,347 routed)
+     - 6,759
+     - 59.6%
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
@@ -399,5 +432,5 @@ Records
 - `review-cases <review-cases.rst>`_: the second review's directed tests on the base and the final RTL.
 - `final <final.rst>`_: the final revision in the frozen outline, and its sign-off runs.
 - `route-overflow <route-overflow.rst>`_: the final revision's global-route overflow, located and removed.
-- `release <release.rst>`_: the clean-clone run of release 1.0.
+- `release <release.rst>`_: the clean-clone runs of releases 1.0 and 1.1.
 - `1ghz <1ghz.rst>`_: the final revision at the 1 GHz speed grade, its failing classes, closure and sign-off.

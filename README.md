@@ -48,8 +48,9 @@ with a 10% derate, so those figures are estimates.
 
 ## Status
 
-All three are signed off. The 1 GHz revision closed at 1 GHz on its first layout, and its global-route overflow was
-removed at its cause (`runs/1ghz.rst`).
+All three are signed off, and the 1 GHz revision is released as 1.1 from one clean run of the release commit
+(Release 1.1 below). It closed at 1 GHz on its first layout, and its global-route overflow was removed at its cause
+(`runs/1ghz.rst`).
 
 - The 1 GHz revision's layout of commit 416ffd1 (run 1ghz-12) gave SIGNOFF PASS, 29 checks passed, with the
   `[frozen]` table holding ports, pins, pin order and outline to the base revision's layout, and wrote its record in
@@ -63,7 +64,7 @@ removed at its cause (`runs/1ghz.rst`).
   settings are unchanged.
 
 Revision points (a checkout holds no tags, so the commits are given in full; the tags `base-signoff`,
-`final-signoff`, `v1.0` and `1ghz-signoff` name the same commits where they exist):
+`final-signoff`, `v1.0`, `1ghz-signoff` and `v1.1` name the same commits where they exist):
 
 | Revision | Commit | Signed off by |
 |---|---|---|
@@ -72,6 +73,7 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | Final (closure, tag `final-signoff`) | `c924f77e74eb9659c95b4e845db48582a8c22d44` | run final-4 (layout of commit 23d6be5, record written at this commit) |
 | Release 1.0 (final revision, tag `v1.0`) | `61e9ecee8a7f74a190eef54d42a99975acf8750e` | run release-1, both revisions and `--release` |
 | 1 GHz (closure, tag `1ghz-signoff`) | `416ffd10441ddabb44a6fa37046fe9cad14a84d6` | run 1ghz-12 (layout of this commit, record written after it) |
+| Release 1.1 (1 GHz revision, tag `v1.1`) | `e4fcc0f430c5b68039e8089addb9f7ca2a9659cb` | run release-2, all three revisions and `--release` |
 
 Open:
 
@@ -99,6 +101,22 @@ Open:
   was not run.
 - The base revision has about 41,900 cells against the planned 48,000, with the micro-TLB at its 20-entry maximum, and
   the final revision 46,600 against about 52,000. No logic is added to reach a size.
+
+## Release 1.1
+
+Release 1.1 is the 1 GHz revision at commit `e4fcc0f430c5b68039e8089addb9f7ca2a9659cb`. Run release-2 took a clean
+clone of that commit, with an empty HOME and no `build/`, and the locked limits beside it:
+
+| Step | Threads | Time | Verdict |
+|---|---|---|---|
+| `make signoff SIGNOFF_THREADS=6`: the base layout first, then the base and final revisions one after the other beside the 1 GHz revision, each from RTL to GDS and views, the sign-off command and the own checks | 4 (flow), 6 (sign-off), two sign-offs at a time | 1 h 53 min | base SIGNOFF PASS (29 checks), final SIGNOFF PASS (30 checks), 1 GHz SIGNOFF PASS (30 checks, lock and record included); own checks passed on all three |
+| `signoff run signoff/dtlb-1ghz.toml --release` on the 1 GHz layout, in its own folder | 8 | 42 min | SIGNOFF PASS (30 checks, release bars, nothing open) |
+
+The three routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12, and every figure equalled
+the record: for the 1 GHz revision setup +66.4 ps (func) and +782.8 ps (shift) at SS, hold +7.1 ps at FF, IR drop
+1.53%, 56.0 mW on the workload run, 46,411 synthesized and 60,347 routed cells, SLVT 24.2%, coverage 99.7% and 97.0%,
+mutants 28 of 30 and 15 of 20. The base and final revisions gave the figures of Release 1.0. CI passed on a clean
+clone in 26 minutes. The record is `runs/release.rst`, and what stays open is listed under Status.
 
 ## Release 1.0
 
