@@ -97,6 +97,7 @@ Open:
   and the tap columns are found by query, and no rule of the floorplan gives the other edges exactly without moving
   the released layout (`runs/route-overflow.rst`).
 - The 1 GHz revision's power (56.0 mW) and leakage are reported at TT only.
+- CI takes about 26 minutes with the 1 GHz revision's placement and early sign-off (measured beside other runs), over the 20 minutes it aims at.
 - The macros have a typical timing view only, so their paths, power and IR drop are estimates. Flat timing with a top
   was not run.
 - The base revision has about 41,900 cells against the planned 48,000, with the micro-TLB at its 20-entry maximum, and
