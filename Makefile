@@ -20,6 +20,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR = $(BUILD_DIR)/synth
 STAMPS = $(BUILD_DIR)/stamps
 
+# The 1 GHz revision's layout ends with its leakage recovery, the others with the final stage.
+LAYOUT_END = $(if $(filter 1ghz,$(REVISION)),6_vt,6_final)
+
 include tools/flow.mk
 
 .PHONY: ci base-ci ci-signoff ci-early all synth floorplan global-place place cts global-route route eco final views ci-flow flow-checks check check-bad-input equivalence floorplan-settings FORCE
@@ -129,7 +132,7 @@ FINAL_DIR = $(BUILD_DIR)/flow/final
 $(STAMPS)/6_final: $(STAMPS)/5_4_eco FORCE
 	$(call run_stage,6_final,$(call stage_db,5_route) flow/gds_pins.py flow/clock_report.tcl $(PLAN_SETTINGS),$(call flow_final) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/6_final.gds && $(call flow_clock_report,6_final) && mkdir -p $(FINAL_DIR) && cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/dtlb.def && cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/dtlb.gds,$(TOOL_VERSIONS))
 
-final: $(STAMPS)/6_final
+final: $(STAMPS)/$(LAYOUT_END)
 
 # HAND-OFF VIEWS
 # Each corner's timing model and parasitics come from a session that has only that corner loaded. Each mode's
@@ -137,13 +140,13 @@ final: $(STAMPS)/6_final
 VIEWS_DIR = $(BUILD_DIR)/views
 write_pin_order = python3 scripts/pin_order.py $(FINAL_DIR)/dtlb.def -o $(VIEWS_DIR)/dtlb_pins.tsv
 
-views: $(STAMPS)/6_final
+views: $(STAMPS)/$(LAYOUT_END)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	$(call flow_views,slow)
 	$(call flow_views,fast)
 	$(call flow_constraints,func)
 	$(call flow_constraints,shift)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/dtlb.gds
+	cp $(FINAL_DIR)/dtlb.gds $(VIEWS_DIR)/dtlb.gds
 	$(write_pin_order)
 	ls -l $(VIEWS_DIR)
 
@@ -177,9 +180,10 @@ endef
 
 view_timing = $(call timer_session,scripts/view_timing.tcl,$(VIEW_CHECKS_DIR)/timing_$(1).log,VIEWS_DIR=$(VIEWS_DIR) \
   VIEW_CORNER=$(1) VIEW_LIBERTY='$(VIEW_LIBERTY_$(1))' VIEW_SDC=constraints/dtlb_func.sdc VIEW_PORTS='$(VIEW_PORTS)' \
-  VIEW_ARCS=$(VIEW_CHECKS_DIR)/arcs_$(1).tsv) && \
+  VIEW_ARCS=$(VIEW_CHECKS_DIR)/arcs_$(1).tsv $(if $(VIEW_LEAKAGE),VIEW_LEAKAGE=$(VIEW_CHECKS_DIR)/leakage_$(1).txt)) && \
   python3 scripts/check_view_timing.py --liberty $(VIEWS_DIR)/dtlb_$(1).lib --arcs $(VIEW_CHECKS_DIR)/arcs_$(1).tsv \
-  --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM) --results $(VIEW_CHECKS_DIR)/arcs_$(1)_compared.tsv
+  --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM) --results $(VIEW_CHECKS_DIR)/arcs_$(1)_compared.tsv \
+  $(if $(VIEW_LEAKAGE),--leakage $(VIEW_CHECKS_DIR)/leakage_$(1).txt)
 view_constraints = $(call timer_session,scripts/view_constraints.tcl,$(2),VIEW_LIBERTY='$(VIEW_LIBERTY_slow)' \
   VIEW_NETLIST=$(1) VIEW_SDC=$(3))
 
@@ -207,7 +211,8 @@ views-check-constraints:
 
 # The checks must reject an abstract with one output on the wrong layer and edge, a pin-order file with a stale
 # position, a fast timing model that carries the slow corner's early clock-to-output times (cut from the base
-# revision's views, beside the arcs measured on its netlist), and constraints that name a port the netlist lacks.
+# revision's views, beside the arcs measured on its netlist), constraints that name a port the netlist lacks, and a
+# model whose leakage is 14% above the netlist's.
 bad_view_constraints = $(call view_constraints,tests/cases/views_bad.v,$(CHECKS_DIR)/bad/views.log,tests/cases/views_bad.sdc)
 
 views-check-bad-input:
@@ -218,6 +223,9 @@ views-check-bad-input:
 	@$(call expect_failure,view_timing,python3 scripts/check_view_timing.py --liberty tests/cases/views_bad_fast.lib \
 	  --arcs tests/cases/views_bad_fast.tsv --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM),^FAIL rs0_pa\[20\] min rise at 0 ps)
 	@$(call expect_failure,view_constraints,$(bad_view_constraints),port 'rst_n' not found)
+	@$(call expect_failure,view_leakage,python3 scripts/check_view_timing.py --liberty tests/cases/views_bad_leakage.lib \
+	  --arcs tests/cases/views_bad_fast.tsv --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM) \
+	  --leakage tests/cases/views_leakage.txt,^FAIL leakage: model 1.2500 mW)
 
 STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
@@ -294,7 +302,7 @@ MACRO_MASTERS = fakeram_256x128 fakeram7_128x64
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BASE_BUILD_DIR=$(BUILD_DIR)
 FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order views-check flow-checks check \
   equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture \
-  properties properties-bad-input properties-planted congestion-map timing-classes
+  properties properties-bad-input properties-planted congestion-map timing-classes leakage-report vt-recovery vt-swap-check
 .PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
   $(addprefix final-,$(FINAL_GOALS))
 
@@ -351,7 +359,7 @@ TB_DIR = $(FINAL_SOURCES)/tb
 BASE_NETLIST = $(BASE_BUILD_DIR)/synth/dtlb.v
 
 # The DEF comparison joins the own checks.
-compare: $(STAMPS)/6_final
+compare: $(STAMPS)/$(LAYOUT_END)
 	python3 scripts/compare_def.py $(FROZEN_DEF) $(FINAL_DIR)/dtlb.def --macros $(MACRO_MASTERS)
 
 compare-placed: $(STAMPS)/$(CHECK_STAGE)
@@ -407,7 +415,7 @@ GRADE_CI_MAKE = $(GRADE_MAKE) FROZEN_DEF=$(FLOW_RESULTS)/$(CHECK_STAGE).def
 endif
 
 # The pin-order file lists the signal pins of the final layout edge by edge. The views write it too.
-pin-order: $(STAMPS)/6_final
+pin-order: $(STAMPS)/$(LAYOUT_END)
 	@mkdir -p $(VIEWS_DIR)
 	$(write_pin_order)
 
@@ -426,6 +434,63 @@ compare-bad-input:
 -include model/model.mk
 include formal/formal.mk
 include scripts/checks.mk
+include scripts/vt_swap.mk
+include tools/leakage.mk
+
+# LEAKAGE RECOVERY
+# The 1 GHz revision's routed database goes through one more stage, which swaps cells to slower flavours of the same
+# footprint where the slack allows it, and merges the GDS again. 6_final stays as the router left it, and the final
+# folder, views and checks read the database after the stage. The setup target is the guard at SS, in the flow's own
+# extraction, and the hold target holds at FF in both modes.
+VT_SETUP_TARGET ?= 20
+VT_HOLD_TARGET ?= 0
+VT_CHUNK ?= 1000
+VT_SWAP_LIMIT ?= 1000000
+VT_SETTINGS = $(VT_SETUP_TARGET) $(VT_HOLD_TARGET) $(VT_CHUNK) $(VT_SWAP_LIMIT)
+
+$(STAMPS)/6_vt: $(STAMPS)/6_final FORCE
+	$(call run_stage,6_vt,$(call stage_db,6_final) flow/vt_recovery.tcl flow/gds_pins.py tools/leakage.mk $(PLAN_SETTINGS),$(call flow_vt_recovery,6_vt) && $(call flow_vt_gds,6_vt,vt) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/6_vt.gds,$(TOOL_VERSIONS) $(VT_SETTINGS))
+	mkdir -p $(FINAL_DIR) && cp $(FLOW_RESULTS)/6_vt.def $(FINAL_DIR)/dtlb.def && cp $(FLOW_RESULTS)/6_vt.gds $(FINAL_DIR)/dtlb.gds
+
+.PHONY: vt-recovery vt-swap-check leakage-report
+vt-recovery: $(STAMPS)/6_vt
+
+# Only cell masters may differ between the routed DEF and the DEF after the stage, each within its footprint.
+vt-swap-check: $(STAMPS)/6_vt
+	@mkdir -p $(CHECKS_DIR)
+	$(call check_vt_swap,$(FLOW_RESULTS)/6_final.def,$(FLOW_RESULTS)/6_vt.def,$(CHECKS_DIR)/vt_swap.json)
+
+ifeq ($(REVISION),1ghz)
+VIEW_LEAKAGE = 1
+LAYOUT_STAGES += 6_vt
+TREE_STAGES += 6_vt
+VIEW_LIBERTY_slow = $(VT_SLOW_LIBERTY) $(MACRO_LIBERTY)
+VIEW_LIBERTY_fast = $(call vt_liberty,FF) $(MACRO_LIBERTY)
+signoff-checks: vt-swap-check
+endif
+
+# LEAKAGE REPORT
+# Leakage of a stage's database at each corner, one corner a session, by flavour and unit, with the workload power of
+# a sign-off run and the cells' setup slack where they are given.
+LEAKAGE_STAGE ?= $(LAYOUT_END)
+LEAKAGE_DIR = $(BUILD_DIR)/leakage/$(LEAKAGE_STAGE)
+LEAKAGE_WORKLOAD ?=
+LEAKAGE_SLACK ?=
+
+leakage-report: $(STAMPS)/$(LEAKAGE_STAGE)
+	rm -rf $(LEAKAGE_DIR) && mkdir -p $(LEAKAGE_DIR)
+	@for corner in SS TT FF; do \
+	  $(MAKE) --no-print-directory leakage-corner LEAKAGE_CORNER=$$corner > $(LEAKAGE_DIR)/$$corner.log 2>&1 || \
+	    { tail -n 20 $(LEAKAGE_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/leakage_summary.py --report $(foreach corner,SS TT FF,$(corner)=$(LEAKAGE_DIR)/$(corner).txt) \
+	  --cells $(LEAKAGE_DIR)/SS.cells.tsv --netlist $(LEAKAGE_DIR)/SS.v --liberty $(LEAKAGE_LIBERTY_TT) \
+	  $(if $(LEAKAGE_SLACK),--slack $(LEAKAGE_SLACK)) $(if $(LEAKAGE_WORKLOAD),--workload $(LEAKAGE_WORKLOAD)) \
+	  --json $(LEAKAGE_DIR)/leakage.json | tee $(LEAKAGE_DIR)/leakage.txt
+
+.PHONY: leakage-corner
+leakage-corner:
+	$(call flow_leakage,$(LEAKAGE_STAGE),$(LEAKAGE_CORNER),$(abspath $(LEAKAGE_DIR))/$(LEAKAGE_CORNER).txt)
 
 # TIMING CLASSES
 # The setup endpoints of a stage below ENDPOINTS_SLACK (ps), with parasitics estimated from placement, sorted into
@@ -459,7 +524,7 @@ layout_picture = python3 scripts/layout_picture.py --def $(1) --lef $(PICTURE_LE
   > $(BUILD_DIR)/picture.log 2>&1
 
 .PHONY: picture
-picture: $(STAMPS)/6_final
+picture: $(STAMPS)/$(LAYOUT_END)
 	$(call layout_picture,$(FINAL_DIR)/dtlb.def,doc/layout.png,800)
 
 # SIGN-OFF

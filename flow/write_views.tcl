@@ -2,7 +2,12 @@ set view_corner $::env(CORNERS)
 set views $::env(VIEWS_DIR)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The 1 GHz revision's views come from the database after its leakage recovery.
+if {[info exists ::env(VIEWS_DB)]} {
+  read_db $::env(VIEWS_DB)
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+}
 source $::env(LAYER_PARASITICS_FILE)
 unset -nocomplain ::env(FLOW_SCAN_ENABLE_FREE)
 
@@ -29,6 +34,24 @@ read_spef $views/dtlb_$view_corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name dtlb_$view_corner $views/dtlb_$view_corner.lib
+
+# LEAKAGE
+# The 1 GHz part's models carry the block's leakage at their corner, the macros' typical figure included. The
+# model writer leaves it out, so it is taken from the power report and put into the cell.
+if {[info exists ::env(VIEWS_LEAKAGE)]} {
+  report_power -digits 6 > $views/dtlb_$view_corner.power
+  set report [open $views/dtlb_$view_corner.power]
+  regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} [read $report] -> leakage
+  close $report
+  set model [open $views/dtlb_$view_corner.lib]
+  set text [read $model]
+  close $model
+  set text [regsub {(\n  cell \("dtlb"\) \{\n)} $text "\\1    cell_leakage_power : [format %.1f [expr {$leakage * 1e12}]];\n"]
+  set model [open $views/dtlb_$view_corner.lib w]
+  puts -nonewline $model $text
+  close $model
+  puts "leakage at $view_corner: [format %.4f [expr {$leakage * 1e3}]] mW"
+}
 report_worst_slack -max
 report_worst_slack -min
 

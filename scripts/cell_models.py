@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the kit's RVT cell models under the LVT and SLVT names that the netlists use."""
+"""Write the kit's RVT cell models under the RVT, LVT and SLVT names that the netlists use."""
 
 import argparse
 import glob
@@ -21,7 +21,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--kit", required=True, help="the kit's folder of Verilog cell models")
     parser.add_argument("--own", nargs="*", default=[], help="the project's own models, which replace kit cells of the same name")
-    parser.add_argument("--flavors", nargs="+", default=["L", "SL"])
+    parser.add_argument("--flavors", nargs="+", default=["L", "SL", "R"])
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 

@@ -50,7 +50,7 @@ def unit_of(instance, depth):
     return '.'.join(path[:min(depth, len(path) - 1)])
 
 
-def attribute(netlist, outputs, clocked, depth):
+def units_of_cells(netlist, outputs, clocked, depth):
     # NETLIST
     text = open(netlist).read()
     cells = {}
@@ -97,18 +97,25 @@ def attribute(netlist, outputs, clocked, depth):
                 units.add('outputs')
             reach[name] = frozenset(units)
 
-    # COUNTS
+    # UNITS
     # A gate whose fan-out reaches registers of more than one unit is counted apart, not shared out.
-    table = collections.defaultdict(collections.Counter)
+    units = {}
     for name, cell in cells.items():
         if cell not in outputs:
             sys.exit(f'{netlist}: no Liberty view of {cell}')
         if cell in clocked:
-            table[unit_of(name, depth)]['sequential'] += 1
+            units[name] = (unit_of(name, depth), 'sequential')
         elif len(reach[name]) == 1:
-            table[next(iter(reach[name]))]['logic'] += 1
+            units[name] = (next(iter(reach[name])), 'logic')
         else:
-            table['several units' if reach[name] else 'unread']['logic'] += 1
+            units[name] = ('several units' if reach[name] else 'unread', 'logic')
+    return units
+
+
+def attribute(netlist, outputs, clocked, depth):
+    table = collections.defaultdict(collections.Counter)
+    for unit, kind in units_of_cells(netlist, outputs, clocked, depth).values():
+        table[unit][kind] += 1
     return table
 
 

@@ -154,10 +154,17 @@ def main():
     # VT MIX
     cells = [master for master in masters if not master.startswith(("fakeram",) + PHYSICAL_ONLY)]
     slvt = sum(master.endswith("_ASAP7_75t_SL") for master in cells)
+    lvt = sum(master.endswith("_ASAP7_75t_L") for master in cells)
+    rvt = sum(master.endswith("_ASAP7_75t_R") for master in cells)
     share = slvt / len(cells)
-    figures.update(standard_cells=len(cells), slvt_cells=slvt, slvt_share_pct=round(100 * share, 2))
+    figures.update(standard_cells=len(cells), slvt_cells=slvt, slvt_share_pct=round(100 * share, 2),
+                   lvt_cells=lvt, lvt_share_pct=round(100 * lvt / len(cells), 2),
+                   rvt_cells=rvt, rvt_share_pct=round(100 * rvt / len(cells), 2))
+    hold("dtlb-vt-flavours", "Vt flavours", slvt + lvt + rvt == len(cells),
+         f"{len(cells) - slvt - lvt - rvt} of {len(cells)} cells are of no known flavour")
     hold("dtlb-slvt-share", "SLVT share", share <= MAX_SLVT_SHARE,
-         f"{100 * share:.1f}% of {len(cells)} cells are SLVT, the limit is {100 * MAX_SLVT_SHARE:.0f}%")
+         f"{100 * share:.1f}% of {len(cells)} cells are SLVT, the limit is {100 * MAX_SLVT_SHARE:.0f}%"
+         f" (LVT {100 * lvt / len(cells):.1f}%, RVT {100 * rvt / len(cells):.1f}%)")
 
     # CLOCK ARRIVALS AT PORT REGISTERS
     if args.arrivals:

@@ -146,6 +146,7 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ps by which the model may be optimistic")
     parser.add_argument("--pessimism", type=float, required=True, help="ps by which the model may be pessimistic")
     parser.add_argument("--results", help="every arc with both values, as a table")
+    parser.add_argument("--leakage", help="the netlist's leakage at the model's corner (W), which the model must carry")
     args = parser.parse_args()
 
     try:
@@ -215,6 +216,26 @@ def main():
             out.write("\t".join(header + ["model_ps", "difference_ps"]) + "\n")
             for port, row, model, difference in compared:
                 out.write("\t".join([row[column] for column in header] + [f"{model:.3f}", f"{difference:.3f}"]) + "\n")
+
+    # LEAKAGE
+    # Within 1% of the netlist's, in the library's unit.
+    if args.leakage:
+        units = {"1pW": 1e-12, "1nW": 1e-9, "1uW": 1e-6, "1mW": 1e-3}
+        unit = units.get(library["attributes"].get("leakage_power_unit", "").replace(" ", ""))
+        model_leakage = cells[0]["attributes"].get("cell_leakage_power")
+        try:
+            netlist_leakage = float(open(args.leakage).read().split()[0])
+        except (OSError, ValueError, IndexError) as error:
+            failures.append(f"leakage: cannot read {args.leakage} ({error})")
+            netlist_leakage = None
+        if model_leakage is None or unit is None:
+            failures.append("leakage: the model carries no cell_leakage_power in a known unit")
+        elif netlist_leakage is not None:
+            watts = float(model_leakage) * unit
+            if abs(watts - netlist_leakage) > 0.01 * netlist_leakage:
+                failures.append(f"leakage: model {watts * 1e3:.4f} mW, netlist {netlist_leakage * 1e3:.4f} mW")
+            else:
+                print(f"leakage: model {watts * 1e3:.4f} mW, netlist {netlist_leakage * 1e3:.4f} mW")
 
     for failure in failures:
         print(f"FAIL {failure}")

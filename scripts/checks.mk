@@ -28,7 +28,8 @@ $(CHECKS_DIR)/%.arrivals: $(FLOW_RESULTS)/%.odb scripts/clock_arrivals.tcl
 	$(call checks_arrivals,$*,$@) > $(CHECKS_DIR)/$*.arrivals.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/$*.arrivals.log; exit 1; }
 
 # CELL MODELS
-# The kit's RVT models, renamed for the LVT and SLVT cells, and the project's own clock gate and SRAM models.
+# The kit's RVT models, under their own names and renamed for the LVT and SLVT cells, and the project's own clock gate
+# and SRAM models.
 CELL_MODEL_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_MODELS = $(wildcard $(TB_DIR)/models/*.sv)
 CELL_MODELS = $(CHECKS_DIR)/models/asap7_cells.v $(OWN_MODELS)

@@ -115,3 +115,19 @@ foreach slew {0 40} {
 }
 close $out
 puts "wrote [llength $::env(VIEW_PORTS)] ports' arcs at $corner to $::env(VIEW_ARCS)"
+
+# LEAKAGE
+# The netlist's leakage at this corner, for a model that carries it.
+if {[info exists ::env(VIEW_LEAKAGE)]} {
+  report_power -digits 6 > $::env(VIEW_LEAKAGE).power
+  set report [open $::env(VIEW_LEAKAGE).power]
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} [read $report] -> leakage]} {
+    puts "FAIL no total in the power report"
+    exit 1
+  }
+  close $report
+  set out [open $::env(VIEW_LEAKAGE) w]
+  puts $out $leakage
+  close $out
+  puts "leakage of the netlist at $corner: $leakage W"
+}

@@ -157,7 +157,7 @@ clone of the same commit in 21 minutes. The record is `runs/release.rst`, and wh
 ## Use
 
 The project needs the tools listed in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD,
-OpenSTA, Verilator, KLayout, Python 3, and the `signoff` command, which is the project's sign-off and is not part of
+OpenSTA, Verilator, KLayout, Python 3, SymbiYosys with Yosys and the Yices solver (the replay-queue proof in `make ci`), and the `signoff` command, which is the project's sign-off and is not part of
 this repository. `make model` also needs Rumur.
 
 | Command | What it does |
