@@ -278,22 +278,39 @@ floorplan-settings:
 # of the placed layout's constraints and taps. The final revision gets all of it. The base revision's RTL and bench are frozen,
 # so CI repeats only its lock, design, bench and coverage, and places it for the final revision's floorplan with the placement
 # and floorplan checks. Its mutants, equivalence and early sign-off ran at its own sign-off and run again in make signoff.
+#
+# The parts of CI run side by side as jobs of one make, and each part prints its output when it ends. The final and
+# 1 GHz revisions are placed once the base placement exists. Every part pins its threads (SIGNOFF_THREADS,
+# EARLY_THREADS and the flow's THREADS) so that runs repeat, and together they keep to about eight busy threads.
 SIGNOFF_CONFIG = signoff/dtlb.toml
 SIGNOFF_THREADS ?= 4
+EARLY_THREADS ?= 2
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_DIR ?= ci
 BASE_CI_CHECKS ?= lock,design,bench,coverage
+CI_JOBS ?= 7
 
-ci: base-ci final-ci 1ghz-ci queue-proof queue-proof-bad-input
+# The makes inside a part run one step at a time, as they do alone, because the stages of one revision share a folder.
+# The job slots are therefore taken out of their flags.
+CI_MAKE = MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))' $(MAKE) --no-print-directory
 
-base-ci:
-	$(MAKE) --no-print-directory ci-signoff CI_CHECKS=$(BASE_CI_CHECKS)
-	$(MAKE) --no-print-directory flow-checks check check-bad-input views-check-bad-input
+# The patched sources are written before the parts start, because the replay-queue proofs would write them too.
+ci: ci-sources
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse final-ci base-ci 1ghz-ci queue-proof queue-proof-bad-input
+
+base-ci: ci-base-place
+	$(CI_MAKE) ci-signoff CI_CHECKS=$(BASE_CI_CHECKS)
+	$(CI_MAKE) flow-checks check check-bad-input views-check-bad-input
+
+.PHONY: ci-base-place
+ci-base-place:
+	$(CI_MAKE) $(CHECK_STAGE)
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/$(CI_SIGNOFF_DIR)
 
 ci-early: $(STAMPS)/$(CHECK_STAGE)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(CHECK_STAGE).def --out $(BUILD_DIR)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(CHECK_STAGE).def -j $(EARLY_THREADS) --out $(BUILD_DIR)/signoff/early
 
 # FINAL REVISION
 # The final revision runs the same stages in $(BUILD_DIR)/final. Its floorplan (die, rows, macros, pins and channel
@@ -390,24 +407,36 @@ $(addprefix 1ghz-,$(FINAL_GOALS)): 1ghz-%:
 
 # CI has placed the base revision but not routed it, so the final revision takes its floorplan from the base's placed
 # DEF, and its own placed DEF is compared with that. Routing moves no pin or macro and leaves the outline.
-FINAL_CI_MAKE = $(FINAL_MAKE) FROZEN_DEF=$(FLOW_RESULTS)/$(CHECK_STAGE).def
-FINAL_CI_CHECKS ?= lock,design,bench,coverage,mutants
+FINAL_CI_MAKE = $(CI_MAKE) REVISION=final BASE_BUILD_DIR=$(BUILD_DIR) FROZEN_DEF=$(FLOW_RESULTS)/$(CHECK_STAGE).def
+FINAL_CI_CHECKS ?= lock,design,bench,coverage
+.PHONY: ci-sources ci-final-bench ci-final-mutants ci-final-layout
 
-final-ci: $(STAMPS)/$(CHECK_STAGE) compare-bad-input
-	$(FINAL_CI_MAKE) sources
+ci-sources:
+	$(CI_MAKE) REVISION=final BASE_BUILD_DIR=$(BUILD_DIR) sources
+	$(CI_MAKE) REVISION=1ghz BASE_BUILD_DIR=$(BUILD_DIR) sources
+
+final-ci: ci-final-bench ci-final-mutants ci-final-layout
+
+ci-final-bench: ci-sources
 	$(FINAL_CI_MAKE) ci-signoff CI_CHECKS=$(FINAL_CI_CHECKS)
+	$(FINAL_CI_MAKE) properties properties-bad-input
+
+# The mutants have a sign-off run of their own beside the bench and coverage. Each of the three checks builds its own
+# bench, for about three minutes, and one run with four threads would build them one after the other.
+ci-final-mutants: ci-sources
+	$(FINAL_CI_MAKE) ci-signoff CI_CHECKS=mutants CI_SIGNOFF_DIR=ci-mutants
+
+ci-final-layout: ci-base-place ci-sources compare-bad-input
 	$(FINAL_CI_MAKE) ci-flow
 	$(FINAL_CI_MAKE) compare-placed
 	$(FINAL_CI_MAKE) ci-early
-	$(FINAL_CI_MAKE) properties properties-bad-input
 
-# The 1 GHz revision has the final revision's RTL and bench, which final-ci has run already. CI holds its own design
+# The 1 GHz revision has the final revision's RTL and bench, which final-ci runs. CI holds its own design
 # file and lock, places it at 1,000 ps with its floorplan, and runs the early sign-off on that placement.
-GRADE_CI_MAKE = $(GRADE_MAKE) FROZEN_DEF=$(FLOW_RESULTS)/$(CHECK_STAGE).def
+GRADE_CI_MAKE = $(CI_MAKE) REVISION=1ghz BASE_BUILD_DIR=$(BUILD_DIR) FROZEN_DEF=$(FLOW_RESULTS)/$(CHECK_STAGE).def
 
 .PHONY: 1ghz-ci
-1ghz-ci: $(STAMPS)/$(CHECK_STAGE)
-	$(GRADE_CI_MAKE) sources
+1ghz-ci: ci-base-place ci-sources
 	$(GRADE_CI_MAKE) ci-signoff CI_CHECKS=lock,design
 	$(GRADE_CI_MAKE) ci-flow
 	$(GRADE_CI_MAKE) compare-placed
