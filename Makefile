@@ -300,7 +300,7 @@ ci: ci-sources
 
 base-ci: ci-base-place
 	$(CI_MAKE) ci-signoff CI_CHECKS=$(BASE_CI_CHECKS)
-	$(CI_MAKE) flow-checks check check-bad-input views-check-bad-input
+	$(CI_MAKE) flow-checks check check-bad-input views-check-bad-input vt-swap-check-bad-input
 
 .PHONY: ci-base-place
 ci-base-place:
@@ -469,9 +469,11 @@ include tools/leakage.mk
 # LEAKAGE RECOVERY
 # The 1 GHz revision's routed database goes through one more stage, which swaps cells to slower flavours of the same
 # footprint where the slack allows it, and merges the GDS again. 6_final stays as the router left it, and the final
-# folder, views and checks read the database after the stage. The setup target is the guard at SS, in the flow's own
-# extraction, and the hold target holds at FF in both modes.
-VT_SETUP_TARGET ?= 20
+# folder, views and checks read the database after the stage. The setup target (ps at SS) is the specification's
+# 20 ps guard plus 5 ps for the flow's own extraction, which read 1.6 ps more slack than the sign-off at the worst
+# endpoint after a first recovery to 20 ps. The hold target holds at FF in both modes. The final folder is written
+# again only where its content differs, because the sign-off and the checks may be reading it.
+VT_SETUP_TARGET ?= 25
 VT_HOLD_TARGET ?= 0
 VT_CHUNK ?= 1000
 VT_SWAP_LIMIT ?= 1000000
@@ -479,7 +481,10 @@ VT_SETTINGS = $(VT_SETUP_TARGET) $(VT_HOLD_TARGET) $(VT_CHUNK) $(VT_SWAP_LIMIT)
 
 $(STAMPS)/6_vt: $(STAMPS)/6_final FORCE
 	$(call run_stage,6_vt,$(call stage_db,6_final) flow/vt_recovery.tcl flow/gds_pins.py tools/leakage.mk $(PLAN_SETTINGS),$(call flow_vt_recovery,6_vt) && $(call flow_vt_gds,6_vt,vt) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/6_vt.gds,$(TOOL_VERSIONS) $(VT_SETTINGS))
-	mkdir -p $(FINAL_DIR) && cp $(FLOW_RESULTS)/6_vt.def $(FINAL_DIR)/dtlb.def && cp $(FLOW_RESULTS)/6_vt.gds $(FINAL_DIR)/dtlb.gds
+	@mkdir -p $(FINAL_DIR)
+	@for kind in def gds; do \
+	  cmp -s $(FLOW_RESULTS)/6_vt.$$kind $(FINAL_DIR)/dtlb.$$kind || cp $(FLOW_RESULTS)/6_vt.$$kind $(FINAL_DIR)/dtlb.$$kind; \
+	done
 
 .PHONY: vt-recovery vt-swap-check leakage-report
 vt-recovery: $(STAMPS)/6_vt

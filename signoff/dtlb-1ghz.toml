@@ -1,6 +1,10 @@
 include = "signoff/dtlb-1ghz.limits.toml"
 design = "eco/design_1ghz.json"
 
+# After the leakage recovery most paths lie within 40 ps of the clock, and the single-threaded timing audit of the
+# functional mode ran past the default hour.
+patience = 2
+
 [files]
 synth = "build/1ghz/synth/dtlb.v"
 def = "build/1ghz/flow/final/dtlb.def"
