@@ -21,7 +21,8 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 STAMPS = $(BUILD_DIR)/stamps
 
 # The 1 GHz revision's layout ends with its leakage recovery, the others with the final stage.
-LAYOUT_END = $(if $(filter 1ghz,$(REVISION)),6_vt,6_final)
+LAYOUT_AFTER_FINAL = $(if $(filter 1ghz,$(REVISION)),6_vt)
+LAYOUT_END = $(or $(LAYOUT_AFTER_FINAL),6_final)
 
 include tools/flow.mk
 
@@ -496,8 +497,6 @@ vt-swap-check: $(STAMPS)/6_vt
 
 ifeq ($(REVISION),1ghz)
 VIEW_LEAKAGE = 1
-LAYOUT_STAGES += 6_vt
-TREE_STAGES += 6_vt
 VIEW_LIBERTY_slow = $(VT_SLOW_LIBERTY) $(MACRO_LIBERTY)
 VIEW_LIBERTY_fast = $(call vt_liberty,FF) $(MACRO_LIBERTY)
 signoff-checks: vt-swap-check

@@ -8,8 +8,8 @@ DESIGN_FILE ?= design.json
 
 # LAYOUT STAGE
 # The checks take the latest stage database there is, unless LAYOUT_STAGE names one.
-LAYOUT_STAGES = 3_place 4_cts 5_route 6_final
-TREE_STAGES = 4_cts 5_route 6_final
+LAYOUT_STAGES = 3_place 4_cts 5_route 6_final $(LAYOUT_AFTER_FINAL)
+TREE_STAGES = 4_cts 5_route 6_final $(LAYOUT_AFTER_FINAL)
 LAYOUT_STAGE ?= $(or $(lastword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(FLOW_RESULTS)/$(stage).odb),$(stage)))),none)
 
 $(FLOW_RESULTS)/none.odb:
