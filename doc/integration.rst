@@ -200,33 +200,58 @@ The 1 GHz part
 --------------
 
 The 1 GHz part is the final revision laid out again for a core clock of
-1.000 ns, and is handed over as release 1.1. Its RTL, pins, pin order,
-outline and macro placement are those of the final revision, so its
-abstract has the same pins and the neighbours keep their budgets in
-picoseconds. ``make 1ghz-views`` writes the same set of views into
-``build/1ghz/views/``, and ``make 1ghz-views-check`` reads them back.
-Its functional constraints have ``clk`` at 1.000 ns and the shift mode is
-unchanged. What differs for the top, from run 1ghz-12:
+1.000 ns. It was handed over as release 1.1, and with its leakage
+recovered as release 1.2. Its RTL, pins, pin order, outline and macro
+placement are those of the final revision, so its abstract has the same
+pins and the neighbours keep their budgets in picoseconds. ``make
+1ghz-views`` writes the same set of views into ``build/1ghz/views/``, and
+``make 1ghz-views-check`` reads them back. Its functional constraints have
+``clk`` at 1.000 ns and the shift mode is unchanged.
 
-===============================  ====================  ====================
-Figure                           Release 1.0           Release 1.1
-===============================  ====================  ====================
-Core clock period                1.111 ns              1.000 ns
-Setup slack at SS                +73.7 ps              +66.4 ps
-Hold slack at FF                 +6.9 ps               +7.1 ps
-SLVT share                       2.0%                  24.2%
-Static IR drop, VDD              1.44% (10.1 mV)       1.53% (10.7 mV)
-Power, workload run, TT          53.0 mW               56.0 mW
-Leakage at TT                    not recorded          1.26 mW
-===============================  ====================  ====================
+Release 1.2 differs from release 1.1 only in cell masters. A stage after
+routing swapped 49,625 cells to slower flavours of the same footprint
+(SLVT to LVT or RVT, LVT to RVT) while setup at SS stayed above its guard,
+and every placement and wire is that of release 1.1. The views of release
+1.2 come from the recovered layout, and both timing models carry the
+block's leakage at their corner (``cell_leakage_power``), which the
+read-back compares with the netlist's. What differs for the top:
+
+===============================  ====================  ====================  ====================
+Figure                           Release 1.0           Release 1.1           Release 1.2
+===============================  ====================  ====================  ====================
+Core clock period                1.111 ns              1.000 ns              1.000 ns
+Setup slack at SS                +73.7 ps              +66.4 ps              +22.9 ps
+Hold slack at FF                 +6.9 ps               +7.1 ps               +9.9 ps
+SLVT, LVT and RVT shares         2.0%, 98.0%, 0%       24.2%, 75.8%, 0%      1.4%, 29.8%, 68.8%
+Static IR drop, VDD              1.44% (10.1 mV)       1.53% (10.7 mV)       1.53% (10.7 mV)
+Power, workload run, TT          53.0 mW               56.0 mW               55.7 mW
+===============================  ====================  ====================  ====================
+
+Leakage of the whole block at each corner, from the timer with that
+corner's Liberty alone (``make 1ghz-leakage-report``, ``make
+final-leakage-report``). The macros have a typical view only, so their
+1.03 mW stands in every corner and all figures are estimates:
+
+===========================  ==============  ==============  ==============
+Corner                       Release 1.0     Release 1.1     Release 1.2
+===========================  ==============  ==============  ==============
+SS, 0.63 V, 100 C            1.79 mW         2.43 mW         1.45 mW
+TT, 0.70 V, 25 C             1.11 mW         1.22 mW         1.08 mW
+FF, 0.77 V, 0 C              1.08 mW         1.15 mW         1.06 mW
+Standard cells alone, SS     0.76 mW         1.40 mW         0.41 mW
+===========================  ==============  ==============  ==============
+
+At the hot corner the standard cells of release 1.2 leak 0.41 mW, 30% of
+those of release 1.1 and 55% of the final revision's at 900 MHz, so
+release 1.2 is the part to take where the chip's leakage budget binds.
 
 The top's grid and bumps can take up to 1.47% of the supply on VDD for
 the 1 GHz part, about 10 mV at TT. The block leaves a hold margin of
-+7.1 ps at FF for flat timing at the top, and as for release 1.0 the top
-should check hold flat with ``dtlb.v`` and ``dtlb_fast.spef``. The
-macros' typical-only view makes power and IR drop estimates here too.
-Leakage was reported at TT only, and it is higher at the slow corner's
-temperature.
++9.9 ps at FF for flat timing at the top, and as for release 1.0 the top
+should check hold flat with ``dtlb.v`` and ``dtlb_fast.spef``. Setup at SS
+keeps at least +20 ps for the same reason, and for the macros'
+typical-only view. The macros' typical-only view makes power and IR drop
+estimates here too.
 
 Functional limits
 -----------------

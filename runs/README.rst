@@ -406,6 +406,61 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,411 (60,347 routed)
      - 6,759
      - 59.6%
+   * - leak-0
+     - 05d8fa8 (working copy)
+     - leakage report of the 1ghz-12 layout (flow's timing)
+     - +57.8
+     - 0
+     - +7.6
+     - 1 (0)
+     - 0
+     - 46,411 (60,347 routed)
+     - 6,759
+     - 59.6%
+   * - leak-t
+     - 05d8fa8 (working copy)
+     - 300 swaps a step, sign-off without the RTL checks (electrical failed)
+     - +57.8
+     - 0
+     - +7.6
+     - 1 (0)
+     - 0
+     - 46,411 (60,347 routed)
+     - 6,759
+     - 59.6%
+   * - leak-1
+     - 05d8fa8
+     - recovery to +20 ps, views, sign-off (setup and audit failed)
+     - +18.4
+     - 0
+     - +9.6
+     - 1 (0)
+     - 0
+     - 46,411 (60,347 routed)
+     - 6,759
+     - 59.6%
+   * - leak-2
+     - f1d02c0
+     - recovery to +25 ps (flow's timing), views, own checks
+     - +25.0
+     - 0
+     - +10.6
+     - 1 (0)
+     - 0
+     - 46,411 (60,347 routed)
+     - 6,759
+     - 59.6%
+   * - release-3 (1 GHz)
+     - 5d29a84
+     - clean clone, routed, recovery, views, sign-off and --release
+     - +22.9
+     - 0
+     - +9.9
+     - 1 (0)
+     - 0
+     - 46,411 (60,347 routed)
+     - 6,759
+     - 59.6%
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
@@ -419,6 +474,10 @@ The 1 GHz runs give the first pass's overflow and, in parentheses, the edges lef
 rounds. Their setup and hold are the flow's at global route, except for the routed runs: the sign-off timer's for
 1ghz-4 and 1ghz-8 (the same layout), the flow's extracted figures for 1ghz-11, and the sign-off command's for
 1ghz-12. Their cells and cell area are those of the synthesis at 1,000 ps.
+
+The leakage runs keep run 1ghz-12's placement and wires, so their overflow, cells and area are run 1ghz-12's. Setup and
+hold of leak-0, leak-t and leak-2 are the recovery stage's own figures with the flow's extraction (setup at SS, hold at
+FF with ``scan_en`` free), those of leak-1 and release-3 the sign-off command's.
 
 Records
 -------
@@ -434,3 +493,5 @@ Records
 - `route-overflow <route-overflow.rst>`_: the final revision's global-route overflow, located and removed.
 - `release <release.rst>`_: the clean-clone runs of releases 1.0 and 1.1.
 - `1ghz <1ghz.rst>`_: the final revision at the 1 GHz speed grade, its failing classes, closure and sign-off.
+- `leakage <leakage.rst>`_: leakage of the 1 GHz revision at three corners, the RVT trial, and the Vt recovery on
+  the routed layout.

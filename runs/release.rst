@@ -77,3 +77,54 @@ Mutants, all and control        28/30, 16/20        28/30, 15/20        28/30, 1
 CI (``.ci/run``, an empty HOME) passed on a clean clone of commit e65e5dc, which adds only records and the picture
 to the release commit, in 1,584 s while the release run shared the machine. Not run: the models (``make model``),
 which stay outside CI and the release, and flat timing with a top.
+
+Release 1.2
+-----------
+
+Run release-3 took a clean clone of commit 5d29a84, with an empty HOME, no ``build/`` and the locked limits beside
+the clone. ``make signoff SIGNOFF_THREADS=6`` laid out the base revision, then signed off the base and final
+revisions one after the other beside the 1 GHz revision, whose layout now ends with the leakage recovery. It ended
+after 9,271 s (2 h 35 min) with exit status 2. Once the 1 GHz layout and views were built, ``signoff run
+signoff/dtlb-1ghz.toml --release -j 6 --out build/1ghz/signoff/release`` was started beside it. The machine also
+carried two CI runs and the working build's checks during the run.
+
+::
+
+   SIGNOFF PASS dtlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtlb-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL dtlb-1ghz (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL dtlb-1ghz (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults     (--release, 5,600 s)
+
+The routed DEFs were byte-identical to those of runs freeze-2 and final-4 (md5 0116a79d and 908bc7e6), the 1 GHz
+revision's DEF before the recovery to run 1ghz-12's (ab18a970), and its DEF after the recovery to that of run leak-2
+(81522ced). The base and final revisions gave the figures of Release 1.0, and their own checks passed.
+
+Two faults of the project, not of the layout, kept release 1.2 from signing off:
+
+- The 1 GHz record check failed because ``runs/signoff.csv`` at that commit lacked four figures
+  (``timed_endpoints``, ``exceptions``, ``excepted_endpoints``, ``max_delays_ns``), which run leak-1's ``--record``
+  had dropped when its timing audit timed out. Every figure that it did compare was within 2%. Commit 9ada883
+  restores the four rows; release-3 gave the same values.
+- Among the 1 GHz revision's own checks, the scan shift, the four-state reset and the targets did not run, because
+  ``scripts/checks.mk`` named the netlist and DEF of 6_final as their prerequisites and then read those of 6_vt
+  (``FAIL cannot read build/1ghz/checks/6_vt.def``). Commit 387d9e2 fixes the order. The DEF comparison, the view
+  read-back (5.84 and 2.72 ps, leakage within 0.2%), the bound properties over the 12 bench runs, all 11 planted faults
+  and the swap check passed. The three checks that did not run passed on the same layout in the working build at
+  commit 387d9e2 (run leak-2).
+
+==============================  ==================  ==================  ==================
+Figure                          base                final               1 GHz
+==============================  ==================  ==================  ==================
+Core clock period               1.111 ns            1.111 ns            1.000 ns
+Setup slack, func, SS           +86.3 ps            +73.7 ps            +22.9 ps
+Setup slack, shift, SS          +799.8 ps           +785.8 ps           +710.2 ps
+Hold slack, FF                  +10.0 ps            +6.9 ps             +9.9 ps
+IR drop, worst rail             1.59%               1.44%               1.53%
+Power, workload run, TT         52.8 mW             53.0 mW             55.7 mW
+Leakage at TT (sign-off)        not recorded        1.12 mW             1.08 mW
+Cells, synthesis and layout     41,935 and 50,698   46,633 and 56,782   46,411 and 60,347
+Mutants, all and control        28/30, 16/20        28/30, 15/20        28/30, 15/20
+==============================  ==================  ==================  ==================
+
+Release 1.2 therefore stands on runs leak-2 and release-3 together, not on one clean run. The next step is a clean
+run of ``make signoff`` and ``--release`` at a commit after 9ada883.

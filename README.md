@@ -12,24 +12,27 @@ block is one flat level in ASAP7 at 900 MHz, and at 1 GHz in its faster speed gr
 The block has two revisions and a speed grade, all with the same pins, outline and macro placement. The base revision
 was signed off first and its RTL is frozen. The final revision adds range invalidation and the fixes of two later
 design reviews, as one patch in `eco/`, and was handed over as release 1.0 at 900 MHz. The 1 GHz revision is the same
-final revision, RTL and bench unchanged, laid out again for a 1.000 ns core clock, and is handed over as release 1.1.
+final revision, RTL and bench unchanged, laid out again for a 1.000 ns core clock. It was handed over as release 1.1.
+Release 1.2 recovers its leakage on the same layout, with cells swapped to slower threshold-voltage flavours of the
+same footprint where the slack allows.
 
 ![Floorplan of the 1 GHz revision, cells coloured by unit: lookup ports and micro-TLB in the west, main-TLB ways on the south edge with the replay queues in their channels, the crossing boxes empty above the ways, walker and walk cache in the north, results in the east](doc/layout.png)
 
 ## Targets and results
 
-Figures of the 1 GHz revision are from run 1ghz-12 (commit 416ffd1), those of the final revision from run final-4
+Figures of the 1 GHz revision are those of release 1.2, from run release-3 (commit 5d29a84, leakage from run leak-2
+on the same layout), those of the final revision from run final-4
 (commit 23d6be5), those of the base revision from run freeze-2 (commit 24bd3c2); see `runs/`. Paths through the macros and the macros' power rest on their typical-only timing view
 with a 10% derate, so those figures are estimates.
 
 | Target | Required | 1 GHz revision | Final revision | Base revision | Source |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns); 1 GHz (1.000 ns) for the 1 GHz revision | setup slack +66.4 ps (functional), +782.8 ps (shift) | +73.7 ps, +785.8 ps | +86.3 ps, +800 ps | sign-off timing |
-| Hold at FF, 8 ps uncertainty | no negative slack | +7.1 ps (both modes) | +6.9 ps | +10.0 ps | sign-off timing |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns); 1 GHz (1.000 ns) for the 1 GHz revision, with +20 ps kept after its leakage recovery | setup slack +22.9 ps (functional), +710.2 ps (shift); +66.4 ps in release 1.1 | +73.7 ps, +785.8 ps | +86.3 ps, +800 ps | sign-off timing |
+| Hold at FF, 8 ps uncertainty | no negative slack | +9.9 ps (both modes) | +6.9 ps | +10.0 ps | sign-off timing |
 | Register clock, asynchronous | 100 MHz | met; crossings through two-flop synchronizers, 1 ns bounds | met | met | sign-off timing and crossings |
 | Modes | functional and scan shift | both timed at SS, TT and FF | the same | the same | sign-off timing |
-| Port budgets | west 555 ps in, east 500 ps out, north 445 ps, south 4 ns | as constrained; skew at port registers 9.4 ps | 9.7 ps | 10.8 ps | sign-off sdc and clocks |
-| SLVT share | at most 32% of cells | 24.2% of 60,347 cells | 2.0% of 56,782 | 1.8% of 50,698 | `make 1ghz-check-targets` |
+| Port budgets | west 555 ps in, east 500 ps out, north 445 ps, south 4 ns | as constrained; skew at port registers 10.3 ps | 9.7 ps | 10.8 ps | sign-off sdc and clocks |
+| SLVT share | at most 32% of cells | 1.4% of 60,347 cells (LVT 29.8%, RVT 68.8%; 24.2% SLVT in release 1.1) | 2.0% of 56,782 | 1.8% of 50,698 | `make 1ghz-check-targets` |
 | Outline | about 1.6:1, long side east-west, 50% utilization of the base netlist | frozen: die 209.74 x 131.76 um (27,635 um2, goal at most 27,640), core 207.58 x 129.60 um; 59.6% routed | 58.5% routed | derived at freeze: 50.0% with the base netlist, 56.1% routed | `make check-targets`, sign-off placement |
 | Same outline, pins and macros as the base | unchanged | 0 changes of outline, 641 pins, pin order and 8 macros | the same | reference | sign-off frozen, `make 1ghz-compare` |
 | Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, straps on M8 and M9 | the same | the same | sign-off routing |
@@ -44,14 +47,25 @@ with a 10% derate, so those figures are estimates.
 | DRC, LVS | clean | DRC: no marker outside the 20 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | the same, 19 rules | the same, 17 rules | sign-off drc, lvs |
 | Coverage | 90% of lines and branches | 99.7% of lines, 97.0% of branches | 99.7%, 97.0% | 99.7%, 96.7% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20, the same survivors as the final revision | 28 of 30, 15 of 20; 92 and 108 are answered by a proof that replay-queue entry 7 is never allocated (`make queue-proof`), the other five by bound assertions that hold over the bench's twelve runs, which is a check over those runs and not a proof (`runs/mutants.rst`) | 28 of 30, 16 of 20 | sign-off mutants |
-| Power | reported | 56.0 mW on the workload run, 50.8 mW of it in the macros | 53.0 mW, 48.6 mW | 52.8 mW | sign-off power |
+| Power | reported | 55.7 mW on the workload run, 50.8 mW of it in the macros (56.0 mW in release 1.1) | 53.0 mW, 48.6 mW | 52.8 mW | sign-off power |
+| Leakage at the hot corner, SS 0.63 V 100 C | reported for the chip's leakage budget | 1.45 mW, 0.41 mW of it in standard cells (2.43 and 1.40 mW in release 1.1); 1.08 mW at TT, 1.06 mW at FF | 1.79 mW, 0.76 mW; 1.11 and 1.08 mW | not measured | `make 1ghz-leakage-report`, `runs/leakage.rst` |
 
 ## Status
 
-All three are signed off, and the 1 GHz revision is released as 1.1 from one clean run of the release commit
-(Release 1.1 below). It closed at 1 GHz on its first layout, and its global-route overflow was removed at its cause
-(`runs/1ghz.rst`).
+All three are signed off, the 1 GHz revision at its release 1.1 layout, which was released from one clean run of the
+release commit. It closed at 1 GHz on its first layout, and its global-route overflow was removed at its cause
+(`runs/1ghz.rst`). Its leakage is recovered on the same routed layout for release 1.2, whose clean run is not yet
+complete (Release 1.2 below).
 
+- Release 1.2: a stage after routing (`make 1ghz-vt-recovery`) swapped 49,625 cells to slower flavours of the same
+  footprint, to +25 ps of setup at SS in the flow's timing, and the routed DEF before it is still byte-identical to
+  run 1ghz-12's. The leakage at the hot corner fell from 2.43 to 1.45 mW, 1.40 to 0.41 mW in the standard cells, and
+  the SLVT share from 24.2% to 1.4% (`runs/leakage.rst`). Run release-3 laid out all three revisions from a clean
+  clone of commit 5d29a84: the recovered 1 GHz layout passed 29 sign-off checks, with setup +22.9 ps at SS and hold
+  +9.9 ps at FF, and failed only the record check, because the record lacked four figures; its own checks passed
+  except three that the Makefile pointed at the wrong stage, and those passed on the identical layout of run leak-2.
+  Both faults are fixed (commits 387d9e2 and 9ada883), and release 1.2 still needs one clean run (Release 1.2
+  below).
 - The 1 GHz revision's layout of commit 416ffd1 (run 1ghz-12) gave SIGNOFF PASS, 29 checks passed, with the
   `[frozen]` table holding ports, pins, pin order and outline to the base revision's layout, and wrote its record in
   `runs/signoff.csv`. Its own checks passed on the same layout: DEF comparison, read-back of every hand-off view,
@@ -74,9 +88,13 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | Release 1.0 (final revision, tag `v1.0`) | `61e9ecee8a7f74a190eef54d42a99975acf8750e` | run release-1, both revisions and `--release` |
 | 1 GHz (closure, tag `1ghz-signoff`) | `416ffd10441ddabb44a6fa37046fe9cad14a84d6` | run 1ghz-12 (layout of this commit, record written after it) |
 | Release 1.1 (1 GHz revision, tag `v1.1`) | `e4fcc0f430c5b68039e8089addb9f7ca2a9659cb` | run release-2, all three revisions and `--release` |
+| 1 GHz leakage recovery (release 1.2 candidate) | `5d29a843848a2f56e4384c0dd81e0cfc3e74b649` | run release-3 from a clean clone, with its record and three own checks failing as under Status; run leak-2 for the same layout |
 
 Open:
 
+- Release 1.2 has not passed from one clean run. Run release-3 (commit 5d29a84) failed the 1 GHz record check on four
+  missing figures and did not run three of its own checks; both faults are fixed, and the sign-off and own checks
+  passed on the same layout otherwise. `make signoff` and the `--release` run must be repeated at the current commit.
 - A 48-bit half per table base register (TCR.T0SZ or T1SZ at 16) is not served. The ports carry VA[47:0] only, which
   is enough for two 47-bit halves (T0SZ and T1SZ at 17), and a range select at the pins would need new pins, which the
   frozen pin list rules out (doc/design_review.rst, S1). doc/integration.rst says what the core must do.
@@ -96,12 +114,31 @@ Open:
 - The edges of the crossing boxes are typed, as they were set around the overflow of the closure layouts. Their band
   and the tap columns are found by query, and no rule of the floorplan gives the other edges exactly without moving
   the released layout (`runs/route-overflow.rst`).
-- The 1 GHz revision's power (56.0 mW) and leakage are reported at TT only.
-- CI takes about 26 minutes with the 1 GHz revision's placement and early sign-off (measured beside other runs), over the 20 minutes it aims at.
+- XOR2 and XNOR2 cells (3,859 in the 1 GHz layout) stay LVT, because the kit's fast RVT view of them has other
+  timing arcs than its slow view and the timer passes some of them by at FF. 13,503 more cells were refused because
+  their swap would take setup below the guard; a recovery inside the repair, or a repair that sizes before it swaps
+  Vt, was not tried, since the post-route stage reached its target.
+- The sign-off record of the 1 GHz revision (`runs/signoff.csv`) is that of run leak-1, the first recovered layout,
+  whose timing audit timed out. Its setup, hold and power lie within the record check's tolerance of release 1.2's.
+- Leakage is the timer's, from the kit's Liberty at SS, TT and FF. The macros' 1.03 mW comes from their typical view
+  at every corner.
 - The macros have a typical timing view only, so their paths, power and IR drop are estimates. Flat timing with a top
   was not run.
 - The base revision has about 41,900 cells against the planned 48,000, with the micro-TLB at its 20-entry maximum, and
   the final revision 46,600 against about 52,000. No logic is added to reach a size.
+
+## Release 1.2
+
+Release 1.2 is the 1 GHz revision with its leakage recovered, from commit `5d29a84` on, with the fixes of commits
+`387d9e2` and `9ada883`. Run release-3 took a clean clone of commit 5d29a84, with an empty HOME and no `build/`:
+
+| Step | Threads | Time | Verdict |
+|---|---|---|---|
+| `make signoff SIGNOFF_THREADS=6` | 4 (flow), 6 (sign-off), two sign-offs at a time | 2 h 35 min, exit status 2 | base SIGNOFF PASS (29 checks) and final SIGNOFF PASS (30 checks), own checks passed on both; 1 GHz SIGNOFF FAIL, 29 checks passed and the record check failed on four figures missing from `runs/signoff.csv`; its scan shift, four-state reset and targets checks did not run (Makefile fault), the rest of its own checks passed |
+| `signoff run signoff/dtlb-1ghz.toml --release` on the 1 GHz layout, beside the above | 6 | 1 h 33 min | SIGNOFF FAIL: 29 checks passed against the release bars, and the record check failed on the same four figures |
+
+The routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12, and the recovered 1 GHz DEF to
+that of run leak-2, on which the three missing own checks passed. The record is `runs/release.rst`.
 
 ## Release 1.1
 
@@ -162,7 +199,7 @@ this repository. `make model` also needs Rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for the 1 GHz revision, lock and design, its placement at 1.000 ns with the placement, floorplan and equivalence checks, the DEF comparison and the early sign-off; the replay-queue proof and its bad input; for the final revision, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the DEF comparison and the equivalence proof, and the early sign-off of the placed layout; for the frozen base revision, lock, design, bench and coverage, and its placement with the placement and floorplan checks |
+| `make ci` | the test command, its parts run side by side at about eight threads: for the 1 GHz revision, lock and design, its placement at 1.000 ns with the placement, floorplan and equivalence checks, the DEF comparison and the early sign-off; the replay-queue proof and its bad input; for the final revision, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the DEF comparison and the equivalence proof, and the early sign-off of the placed layout; for the frozen base revision, lock, design, bench and coverage, and its placement with the placement and floorplan checks; the bad inputs of the own checks |
 | `make views` | synthesis to GDS, and the hand-off views in `build/views/` (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode, pin-order file `dtlb_pins.tsv`) |
 | `make final-views` | the same for the final revision in `build/final/views/` |
 | `make final-views-check` | reads the final revision's views back (`make views-check` for the base revision's) |
@@ -176,6 +213,9 @@ this repository. `make model` also needs Rumur.
 | `make queue-proof` | the replay-queue proof and its covers with SymbiYosys and Yices (`make queue-proof-bad-input` checks that it fails with the stall threshold at three free entries) |
 | `make 1ghz-picture` | `doc/layout.png` from the 1 GHz revision's routed layout (`make final-picture` draws the final revision's, as in release 1.0) |
 | `make 1ghz-gds`, `make 1ghz-views`, `make 1ghz-signoff-run` | the 1 GHz revision to GDS, its views in `build/1ghz/views/`, and its sign-off with the own checks; every `final-*` goal has a `1ghz-*` twin |
+| `make 1ghz-vt-recovery` | the leakage recovery on the 1 GHz revision's routed database, and the GDS merge after it (part of `make 1ghz-gds`) |
+| `make 1ghz-vt-swap-check` | holds the DEF after the recovery to master-only, same-footprint changes of the routed DEF before it |
+| `make 1ghz-leakage-report` | leakage at SS, TT and FF by flavour and unit (`LEAKAGE_STAGE=6_final` for release 1.1's layout, `LEAKAGE_WORKLOAD=` a sign-off run's `power/instances.tsv` for the workload power, `LEAKAGE_SLACK=` the stage's slack table); `make final-leakage-report` for the final revision |
 | `make 1ghz-timing-classes ENDPOINTS_STAGE=3_place ENDPOINTS_SLACK=0` | a stage's setup endpoints below a slack, sorted into the timing plan's classes with their logic depth |
 
 `build/` holds every result and is never committed.
