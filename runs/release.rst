@@ -126,5 +126,9 @@ Cells, synthesis and layout     41,935 and 50,698   46,633 and 56,782   46,411 a
 Mutants, all and control        28/30, 16/20        28/30, 15/20        28/30, 15/20
 ==============================  ==================  ==================  ==================
 
+CI (``.ci/run``, an empty HOME) passed on a clean clone of commit 5d29a84 in 1,455 s beside release-3, and on a
+clean clone of commit 9ada883 in 1,074 s with the machine otherwise idle for most of the run. Not run: the models
+(``make model``) and flat timing with a top.
+
 Release 1.2 therefore stands on runs leak-2 and release-3 together, not on one clean run. The next step is a clean
 run of ``make signoff`` and ``--release`` at a commit after 9ada883.

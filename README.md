@@ -140,6 +140,10 @@ Release 1.2 is the 1 GHz revision with its leakage recovered, from commit `5d29a
 The routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12, and the recovered 1 GHz DEF to
 that of run leak-2, on which the three missing own checks passed. The record is `runs/release.rst`.
 
+CI now runs its parts side by side at about eight threads. It passed on a clean clone of commit 9ada883 in 1,074 s
+(17.9 min), with the machine otherwise idle for most of the run, and in 1,455 s (24.3 min) on a clean clone of
+commit 5d29a84 beside run release-3, against 26.6 min before. Every check of CI still runs in it.
+
 ## Release 1.1
 
 Release 1.1 is the 1 GHz revision at commit `e4fcc0f430c5b68039e8089addb9f7ca2a9659cb`. Run release-2 took a clean
