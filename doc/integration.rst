@@ -214,9 +214,9 @@ routing swapped 49,625 cells to slower flavours of the same footprint
 and every placement and wire is that of release 1.1. The views of release
 1.2 come from the recovered layout, and both timing models carry the
 block's leakage at their corner (``cell_leakage_power``), which the
-read-back compares with the netlist's. Its run from a clean clone passed
-every sign-off check but the record, whose file lacked four figures, so
-it is handed over once that run is repeated. What differs for the top:
+read-back compares with the netlist's. It was signed off from a clean
+clone of its release commit, against the release bars too (run
+release-4). What differs for the top:
 
 ===============================  ====================  ====================  ====================
 Figure                           Release 1.0           Release 1.1           Release 1.2

@@ -461,6 +461,39 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,411 (60,347 routed)
      - 6,759
      - 59.6%
+   * - release-4 (base)
+     - dbc91e3
+     - clean clone, routed, views, sign-off
+     - +86.3
+     - 0
+     - +10.0
+     - 109
+     - 0
+     - 41,943 (50,698 routed)
+     - 6,206
+     - 56.1%
+   * - release-4 (final)
+     - dbc91e3
+     - clean clone, routed, views, sign-off
+     - +73.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 46,633 (56,782 routed)
+     - 6,757
+     - 58.5%
+   * - release-4 (1 GHz)
+     - dbc91e3
+     - clean clone, routed, recovery, views, sign-off and --release (release 1.2)
+     - +22.9
+     - 0
+     - +9.9
+     - 1 (0)
+     - 0
+     - 46,411 (60,347 routed)
+     - 6,759
+     - 59.6%
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
@@ -477,7 +510,7 @@ rounds. Their setup and hold are the flow's at global route, except for the rout
 
 The leakage runs keep run 1ghz-12's placement and wires, so their overflow, cells and area are run 1ghz-12's. Setup and
 hold of leak-0, leak-t and leak-2 are the recovery stage's own figures with the flow's extraction (setup at SS, hold at
-FF with ``scan_en`` free), those of leak-1 and release-3 the sign-off command's.
+FF with ``scan_en`` free), those of leak-1, release-3 and release-4 the sign-off command's.
 
 Records
 -------
@@ -491,7 +524,7 @@ Records
 - `review-cases <review-cases.rst>`_: the second review's directed tests on the base and the final RTL.
 - `final <final.rst>`_: the final revision in the frozen outline, and its sign-off runs.
 - `route-overflow <route-overflow.rst>`_: the final revision's global-route overflow, located and removed.
-- `release <release.rst>`_: the clean-clone runs of releases 1.0 and 1.1.
+- `release <release.rst>`_: the clean-clone runs of releases 1.0, 1.1 and 1.2.
 - `1ghz <1ghz.rst>`_: the final revision at the 1 GHz speed grade, its failing classes, closure and sign-off.
 - `leakage <leakage.rst>`_: leakage of the 1 GHz revision at three corners, the RVT trial, and the Vt recovery on
   the routed layout.

@@ -130,5 +130,66 @@ CI (``.ci/run``, an empty HOME) passed on a clean clone of commit 5d29a84 in 1,4
 clean clone of commit 9ada883 in 1,074 s with the machine otherwise idle for most of the run. Not run: the models
 (``make model``) and flat timing with a top.
 
-Release 1.2 therefore stands on runs leak-2 and release-3 together, not on one clean run. The next step is a clean
-run of ``make signoff`` and ``--release`` at a commit after 9ada883.
+Release 1.2 therefore did not stand on run release-3, and was run again from a clean clone (release-4 below).
+
+Run release-4
+~~~~~~~~~~~~~
+
+Run release-4 took a clean clone of commit dbc91e3 (``dbc91e37655b9da0ebd2533d6cafd964d3bfc28e``), with an empty
+HOME, no ``build/`` and the locked limits beside the clone, on a machine that ran nothing else. ``make signoff
+SIGNOFF_THREADS=6`` (the flow at 4 threads, each sign-off at 6, two sign-offs at a time) ended after 8,608 s
+(2 h 23 min) with exit status 0. Once the 1 GHz sign-off had started, 1,831 s in, ``signoff run
+signoff/dtlb-1ghz.toml --release -j 6 --out build/1ghz/signoff/release`` was started beside it, and ended after
+6,440 s (1 h 47 min) with exit status 0. The last lines of the four sign-off logs:
+
+::
+
+   SIGNOFF PASS dtlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtlb-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtlb-1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtlb-1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults     (--release, 6,440 s)
+
+   PASS  record       20 of 20 items passed     (each of the three sign-offs and --release)
+
+The release report lists nothing as not run and marks the run as a release. The routed DEFs were byte-identical to
+those of runs freeze-2 and final-4 (md5 0116a79d and 908bc7e6), the 1 GHz revision's DEF before the recovery to run
+1ghz-12's (ab18a970), and its DEF after the recovery to that of run leak-2 (81522ced); the recovery stage was run
+from the clean checkout, not copied. Excerpts of the 1 GHz revision's own checks in the same run:
+
+::
+
+   PASS .../6_vt.def differs from .../6_final.def only by 49625 same-footprint Vt swaps among 137054 instances
+   PASS build/1ghz/flow/final/dtlb.def keeps the outline, every pin and every macro of build/flow/final/dtlb.def
+        (die 209.736 x 131.760 um, 641 pins, 8 macros)
+   PASS build/1ghz/views/dtlb_slow.lib is within 2.0 ps optimistic and 10.0 ps pessimistic of the netlist
+        (168 arcs at 21 ports, largest difference 5.84 ps)
+   leakage: model 1.0573 mW, netlist 1.0572 mW
+   PASS build/1ghz/views/dtlb_fast.lib is within 2.0 ps optimistic and 10.0 ps pessimistic of the netlist
+        (168 arcs at 21 ports, largest difference 2.72 ps)
+   all 8 chains shift as recorded in .../scan_chains.txt, over 1596 cycles
+   reset_x: PASS, 13 control outputs known in all 707 clk cycles checked
+   PASS dtlb-slvt-share    SLVT share: 1.4% of 60347 cells are SLVT, the limit is 32% (LVT 29.8%, RVT 68.8%)
+   PASS dtlb-port-skew     port registers of clk at slow: 528 port registers arrive at 338 to 353 ps against a
+        mean of 344 ps over 9381 registers; the farthest ... is +10 ps off, the bound is 50 ps
+
+The bound properties passed on all twelve bench runs and each of the 11 planted faults was rejected, in all three
+revisions. The figures equal those of release-3 and the table above: for the 1 GHz revision setup +22.9 ps
+(functional) and +710.2 ps (shift) at SS, +162.1 ps at TT and +218.8 ps at FF; hold +30.5 ps at SS, +16.7 ps at TT
+and +9.9 ps at FF in both modes; IR drop 1.53% (10.7 mV); 55.69 mW on the workload run, 50.82 mW of it in the
+macros and 1.08 mW leakage at TT; clock skew 25.6 ps and skew at the port registers 10.3 ps.
+
+After the run, ``make 1ghz-leakage-report`` in the same clone (71 s, every stage's inputs unchanged) gave the leakage
+of run leak-2 to the last digit:
+
+::
+
+   Leakage by flavour (mW)
+
+                 cells            SS            TT            FF
+   SLVT            822        0.0875        0.0143        0.0092
+   LVT           17986        0.2575        0.0255        0.0136
+   RVT           41539        0.0688        0.0050        0.0033
+   macro             8        1.0312        1.0312        1.0312
+   total         60355        1.4450        1.0760        1.0573
+
+Release 1.2 is signed off by run release-4.

@@ -20,8 +20,8 @@ same footprint where the slack allows.
 
 ## Targets and results
 
-Figures of the 1 GHz revision are those of release 1.2, from run release-3 (commit 5d29a84, leakage from run leak-2
-on the same layout), those of the final revision from run final-4
+Figures of the 1 GHz revision are those of release 1.2, from run release-4 (commit dbc91e3, a clean clone, with its
+leakage report run in the same clone after the sign-off), those of the final revision from run final-4
 (commit 23d6be5), those of the base revision from run freeze-2 (commit 24bd3c2); see `runs/`. Paths through the macros and the macros' power rest on their typical-only timing view
 with a 10% derate, so those figures are estimates.
 
@@ -52,20 +52,19 @@ with a 10% derate, so those figures are estimates.
 
 ## Status
 
-All three are signed off, the 1 GHz revision at its release 1.1 layout, which was released from one clean run of the
-release commit. It closed at 1 GHz on its first layout, and its global-route overflow was removed at its cause
-(`runs/1ghz.rst`). Its leakage is recovered on the same routed layout for release 1.2, whose clean run is not yet
-complete (Release 1.2 below).
+All three are signed off, the 1 GHz revision with its leakage recovered on its release 1.1 layout, and all three were
+released together as release 1.2 from one clean run of the release commit (Release 1.2 below). The 1 GHz revision
+closed at 1 GHz on its first layout, and its global-route overflow was removed at its cause (`runs/1ghz.rst`).
 
 - Release 1.2: a stage after routing (`make 1ghz-vt-recovery`) swapped 49,625 cells to slower flavours of the same
   footprint, to +25 ps of setup at SS in the flow's timing, and the routed DEF before it is still byte-identical to
   run 1ghz-12's. The leakage at the hot corner fell from 2.43 to 1.45 mW, 1.40 to 0.41 mW in the standard cells, and
-  the SLVT share from 24.2% to 1.4% (`runs/leakage.rst`). Run release-3 laid out all three revisions from a clean
-  clone of commit 5d29a84: the recovered 1 GHz layout passed 29 sign-off checks, with setup +22.9 ps at SS and hold
-  +9.9 ps at FF, and failed only the record check, because the record lacked four figures; its own checks passed
-  except three that the Makefile pointed at the wrong stage, and those passed on the identical layout of run leak-2.
-  Both faults are fixed (commits 387d9e2 and 9ada883), and release 1.2 still needs one clean run (Release 1.2
-  below).
+  the SLVT share from 24.2% to 1.4% (`runs/leakage.rst`). Run release-4 laid out all three revisions from a clean
+  clone of commit dbc91e3 and gave SIGNOFF PASS for each, with every own check passing, and SIGNOFF PASS against the
+  release bars for the 1 GHz revision: setup +22.9 ps at SS, hold +9.9 ps at FF, IR drop 1.53%, 55.7 mW on the
+  workload run. The earlier clean run release-3 (commit 5d29a84) had failed the 1 GHz record check on four figures
+  missing from `runs/signoff.csv` and had not run three own checks, two project faults fixed in commits 387d9e2 and
+  9ada883.
 - The 1 GHz revision's layout of commit 416ffd1 (run 1ghz-12) gave SIGNOFF PASS, 29 checks passed, with the
   `[frozen]` table holding ports, pins, pin order and outline to the base revision's layout, and wrote its record in
   `runs/signoff.csv`. Its own checks passed on the same layout: DEF comparison, read-back of every hand-off view,
@@ -78,7 +77,7 @@ complete (Release 1.2 below).
   settings are unchanged.
 
 Revision points (a checkout holds no tags, so the commits are given in full; the tags `base-signoff`,
-`final-signoff`, `v1.0`, `1ghz-signoff` and `v1.1` name the same commits where they exist):
+`final-signoff`, `v1.0`, `1ghz-signoff`, `v1.1` and `v1.2` name the same commits where they exist):
 
 | Revision | Commit | Signed off by |
 |---|---|---|
@@ -89,12 +88,10 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | 1 GHz (closure, tag `1ghz-signoff`) | `416ffd10441ddabb44a6fa37046fe9cad14a84d6` | run 1ghz-12 (layout of this commit, record written after it) |
 | Release 1.1 (1 GHz revision, tag `v1.1`) | `e4fcc0f430c5b68039e8089addb9f7ca2a9659cb` | run release-2, all three revisions and `--release` |
 | 1 GHz leakage recovery (release 1.2 candidate) | `5d29a843848a2f56e4384c0dd81e0cfc3e74b649` | run release-3 from a clean clone, with its record and three own checks failing as under Status; run leak-2 for the same layout |
+| Release 1.2 (1 GHz revision with its leakage recovered, tag `v1.2`) | `dbc91e37655b9da0ebd2533d6cafd964d3bfc28e` | run release-4, all three revisions and `--release` |
 
 Open:
 
-- Release 1.2 has not passed from one clean run. Run release-3 (commit 5d29a84) failed the 1 GHz record check on four
-  missing figures and did not run three of its own checks; both faults are fixed, and the sign-off and own checks
-  passed on the same layout otherwise. `make signoff` and the `--release` run must be repeated at the current commit.
 - A 48-bit half per table base register (TCR.T0SZ or T1SZ at 16) is not served. The ports carry VA[47:0] only, which
   is enough for two 47-bit halves (T0SZ and T1SZ at 17), and a range select at the pins would need new pins, which the
   frozen pin list rules out (doc/design_review.rst, S1). doc/integration.rst says what the core must do.
@@ -129,20 +126,30 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the 1 GHz revision with its leakage recovered, from commit `5d29a84` on, with the fixes of commits
-`387d9e2` and `9ada883`. Run release-3 took a clean clone of commit 5d29a84, with an empty HOME and no `build/`:
+Release 1.2 is the 1 GHz revision with its leakage recovered, at commit `dbc91e37655b9da0ebd2533d6cafd964d3bfc28e`.
+Run release-4 took a clean clone of that commit, with an empty HOME and no `build/`, and the locked limits beside it.
+Nothing else ran on the machine during it:
 
 | Step | Threads | Time | Verdict |
 |---|---|---|---|
-| `make signoff SIGNOFF_THREADS=6` | 4 (flow), 6 (sign-off), two sign-offs at a time | 2 h 35 min, exit status 2 | base SIGNOFF PASS (29 checks) and final SIGNOFF PASS (30 checks), own checks passed on both; 1 GHz SIGNOFF FAIL, 29 checks passed and the record check failed on four figures missing from `runs/signoff.csv`; its scan shift, four-state reset and targets checks did not run (Makefile fault), the rest of its own checks passed |
-| `signoff run signoff/dtlb-1ghz.toml --release` on the 1 GHz layout, beside the above | 6 | 1 h 33 min | SIGNOFF FAIL: 29 checks passed against the release bars, and the record check failed on the same four figures |
+| `make signoff SIGNOFF_THREADS=6`: the base layout first, then the base and final revisions one after the other beside the 1 GHz revision, each from RTL to GDS and views, the 1 GHz layout ending with its leakage recovery, then the sign-off command and the own checks | 4 (flow), 6 (sign-off), two sign-offs at a time | 2 h 23 min (8,608 s), exit status 0 | base SIGNOFF PASS (29 checks), final SIGNOFF PASS (30 checks), 1 GHz SIGNOFF PASS (30 checks, lock, frozen and record included); own checks passed on all three |
+| `signoff run signoff/dtlb-1ghz.toml --release -j 6 --out build/1ghz/signoff/release`, started 31 min in, once the 1 GHz sign-off had started, beside the above | 6 | 1 h 47 min (6,440 s) | SIGNOFF PASS (30 checks, release bars, nothing open) |
 
-The routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12, and the recovered 1 GHz DEF to
-that of run leak-2, on which the three missing own checks passed. The record is `runs/release.rst`.
+The three routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12, and the recovered 1 GHz DEF
+to that of run leak-2. The 1 GHz revision gave setup +22.9 ps (functional) and +710.2 ps (shift) at SS, hold +9.9 ps
+at FF in both modes, IR drop 1.53% (10.7 mV), 55.7 mW on the workload run with 1.08 mW of leakage at TT, skew at the
+port registers 10.3 ps, 46,411 synthesized and 60,347 routed cells, SLVT 1.4%, LVT 29.8% and RVT 68.8% by the own
+check, coverage 99.7% and 97.0%, mutants 28 of 30 and 15 of 20. The base and final revisions gave the figures of
+Release 1.0. Its own checks include the same-footprint check of the recovery (49,625 swaps) and the read-back of the
+views with their leakage. The record is `runs/release.rst`, and what stays open is listed under Status.
 
-CI now runs its parts side by side at about eight threads. It passed on a clean clone of commit 9ada883 in 1,074 s
-(17.9 min), with the machine otherwise idle for most of the run, and in 1,455 s (24.3 min) on a clean clone of
-commit 5d29a84 beside run release-3, against 26.6 min before. Every check of CI still runs in it.
+The first clean run, release-3 at commit 5d29a84, failed the 1 GHz record check on four figures missing from
+`runs/signoff.csv` and did not run three own checks; commits 387d9e2 and 9ada883 fixed both.
+
+CI now runs its parts side by side at about eight threads. It passed in 884 s (14.7 min) when commit dbc91e3 landed,
+on a clean clone of commit 9ada883 in 1,074 s (17.9 min) with the machine otherwise idle for most of the run, and in
+1,455 s (24.3 min) on a clean clone of commit 5d29a84 beside run release-3, against 26.6 min before. Every check of CI
+still runs in it.
 
 ## Release 1.1
 
