@@ -494,13 +494,25 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,411 (60,347 routed)
      - 6,759
      - 59.6%
+   * - record-4 (1 GHz)
+     - dbc91e3
+     - sign-off with ``--record`` on run release-4's build (the record of release 1.2)
+     - +22.9
+     - 0
+     - +9.9
+     - 1 (0)
+     - 0
+     - 46,411 (60,347 routed)
+     - 6,759
+     - 59.6%
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
 own settings at global route, and run final-4 has none (runs/route-overflow.rst). Setup and hold of the route runs are
 the flow's own single-corner reports with extracted parasitics (setup at SS, hold at FF). Those of the freeze runs are
 the sign-off command's, as are those of the final runs. runs/signoff.csv holds the figures of run freeze-2 (rows
-``dtlb``) and of run final-4 (rows ``dtlb-final``), written by the sign-off command. The final revision's utilization
+``dtlb``), of run final-4 (rows ``dtlb-final``) and of run record-4 (rows ``dtlb-1ghz``), written by the sign-off
+command. The final revision's utilization
 counts its routed cells over the frozen core, which was sized from the base netlist.
 
 The 1 GHz runs give the first pass's overflow and, in parentheses, the edges left after the repairs' incremental
@@ -510,7 +522,7 @@ rounds. Their setup and hold are the flow's at global route, except for the rout
 
 The leakage runs keep run 1ghz-12's placement and wires, so their overflow, cells and area are run 1ghz-12's. Setup and
 hold of leak-0, leak-t and leak-2 are the recovery stage's own figures with the flow's extraction (setup at SS, hold at
-FF with ``scan_en`` free), those of leak-1, release-3 and release-4 the sign-off command's.
+FF with ``scan_en`` free), those of leak-1, release-3, release-4 and record-4 the sign-off command's.
 
 Records
 -------

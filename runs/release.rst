@@ -193,3 +193,10 @@ of run leak-2 to the last digit:
    total         60355        1.4450        1.0760        1.0573
 
 Release 1.2 is signed off by run release-4.
+
+The 1 GHz rows of ``runs/signoff.csv`` had been written by run leak-1, on the first recovered layout (setup
++18.4 ps), with four figures restored from run 1ghz-12, and the record check of release-4 passed against them within
+its 2%. Run record-4 then signed the same build off again with ``--record`` (``-j 12``, 4,059 s, SIGNOFF PASS, 29
+checks passed, the record check not applicable while it writes), so the record is now that of release 1.2: setup
+0.022945 ns, hold 0.009913 ns and 55.6941 mW replace 0.018376 ns, 0.00962 ns and 55.69 mW, and the other 15 figures
+are unchanged.

@@ -27,11 +27,11 @@ dtlb-1ghz,core_area_um2,26901.8
 dtlb-1ghz,die_area_um2,27634.8
 dtlb-1ghz,excepted_endpoints,318
 dtlb-1ghz,exceptions,15
-dtlb-1ghz,hold_slack_ns,0.00962
+dtlb-1ghz,hold_slack_ns,0.009913
 dtlb-1ghz,max_delays_ns,1
 dtlb-1ghz,period_ns,1
-dtlb-1ghz,power_mw,55.69
-dtlb-1ghz,setup_slack_ns,0.018376
+dtlb-1ghz,power_mw,55.6941
+dtlb-1ghz,setup_slack_ns,0.022945
 dtlb-1ghz,synth_cells,46411
 dtlb-1ghz,timed_endpoints,40009
 dtlb-1ghz,wire_length_um,704561

@@ -115,8 +115,6 @@ Open:
   timing arcs than its slow view and the timer passes some of them by at FF. 13,503 more cells were refused because
   their swap would take setup below the guard; a recovery inside the repair, or a repair that sizes before it swaps
   Vt, was not tried, since the post-route stage reached its target.
-- The sign-off record of the 1 GHz revision (`runs/signoff.csv`) is that of run leak-1, the first recovered layout,
-  whose timing audit timed out. Its setup, hold and power lie within the record check's tolerance of release 1.2's.
 - Leakage is the timer's, from the kit's Liberty at SS, TT and FF. The macros' 1.03 mW comes from their typical view
   at every corner.
 - The macros have a typical timing view only, so their paths, power and IR drop are estimates. Flat timing with a top
