@@ -88,7 +88,7 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | 1 GHz (closure, tag `1ghz-signoff`) | `416ffd10441ddabb44a6fa37046fe9cad14a84d6` | run 1ghz-12 (layout of this commit, record written after it) |
 | Release 1.1 (1 GHz revision, tag `v1.1`) | `e4fcc0f430c5b68039e8089addb9f7ca2a9659cb` | run release-2, all three revisions and `--release` |
 | 1 GHz leakage recovery (release 1.2 candidate) | `5d29a843848a2f56e4384c0dd81e0cfc3e74b649` | run release-3 from a clean clone, with its record and three own checks failing as under Status; run leak-2 for the same layout |
-| Release 1.2 (1 GHz revision with its leakage recovered, tag `v1.2`) | `dbc91e37655b9da0ebd2533d6cafd964d3bfc28e` | run release-4, all three revisions and `--release` |
+| Release 1.2 (1 GHz revision with its leakage recovered, tag `v1.2`) | `dbc91e37655b9da0ebd2533d6cafd964d3bfc28e` | run release-4, all three revisions and `--release`; record written after it by run record-4 on the same build |
 
 Open:
 
