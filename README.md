@@ -144,7 +144,8 @@ views with their leakage. The record is `runs/release.rst`, and what stays open 
 The first clean run, release-3 at commit 5d29a84, failed the 1 GHz record check on four figures missing from
 `runs/signoff.csv` and did not run three own checks; commits 387d9e2 and 9ada883 fixed both.
 
-CI now runs its parts side by side at about eight threads. It passed in 884 s (14.7 min) when commit dbc91e3 landed,
+CI now runs its parts side by side at about eight threads. It passed in 968 s (16.1 min) on a clean clone of commit
+33c2baa, with the machine otherwise idle, in 884 s (14.7 min) when commit dbc91e3 landed,
 on a clean clone of commit 9ada883 in 1,074 s (17.9 min) with the machine otherwise idle for most of the run, and in
 1,455 s (24.3 min) on a clean clone of commit 5d29a84 beside run release-3, against 26.6 min before. Every check of CI
 still runs in it.
