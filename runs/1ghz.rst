@@ -4,7 +4,14 @@ The 1 GHz speed grade
 The 1 GHz revision is the final revision's RTL and bench, laid out at a core period of 1,000 ps in the base revision's
 outline, pins and macro placement. The slow corner, the 5% OCV, the 35 ps setup and 8 ps hold uncertainty and every
 port budget in picoseconds are those of the final revision. ``CORE_PERIOD=1000`` sets the period in the functional
-constraints, and ``make 1ghz-*`` builds the revision in ``build/1ghz``.
+constraints (``constraints/dtlb_func.sdc``, 1,111 ps without it), and ``make 1ghz-*`` builds the revision in
+``build/1ghz``.
+
+The layout differs from the final revision's in two settings. ``flow/floorplan_1ghz.tcl`` places the crossing boxes
+as full blockages and adds a fifth over the strap columns east of main-TLB way 0, and ``flow/global_route_1ghz.tcl``
+writes the endpoints within 50 ps on global routes for ``scripts/timing_classes.py``. ``signoff/dtlb-1ghz.toml``
+signs the revision off with its locked limits (``signoff/dtlb-1ghz.limits.toml``, the final revision's at 1.0 ns),
+``eco/design_1ghz.json`` and the same ``[frozen]`` table against the base layout.
 
 Failing classes before the first fix (run 1ghz-1)
 -------------------------------------------------

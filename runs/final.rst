@@ -7,6 +7,20 @@ cells and 8.1% of cell area more than the base netlist. The floorplan step read 
 channel blockages from the base revision's routed DEF, and every later stage ran as in the base, at 4 threads, in
 6 minutes from synthesis to views.
 
+Every ``make final-*`` goal applies the patch to a copy of ``rtl/`` and ``tb/`` in ``build/final/src/`` and runs the
+base revision's stages in ``build/final/``, so the frozen sources and their build stay untouched. The floorplan step
+reads the base layout from ``build/flow/final/dtlb.def`` and takes its die, rows, macros, signal pins and channel
+blockages. Taps, power grid, scan, placement, clock tree, routing and ECO then run as in the base, with the three
+settings of the final revision's own that runs/route-overflow.rst describes (``flow/fastroute_final.tcl``, boxes of
+lower density in ``flow/floorplan_frozen.tcl`` and ``flow/global_route_final.tcl``). CI places the base revision only,
+so its final flow reads the floorplan from the base revision's placed DEF and compares its own placed DEF with that
+one.
+
+``signoff/dtlb-final.toml`` signs the final revision off with its own locked limits
+(``signoff/dtlb-final.limits.toml``, the same targets with a cell ceiling for its size), ``eco/design.json`` and a
+``[frozen]`` table that holds ports, pins, pin order and outline to the base layout. ``scripts/compare_def.py``
+checks the outline, every pin and every macro of the two DEFs.
+
 Layout (run final-1)
 --------------------
 

@@ -11,7 +11,8 @@ Leakage figures are the timer's, from a session that has only that corner's Libe
 and the macros), on the flow's own extraction of the routed layout: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
 FF at 0.77 V and 0 C. The macros have one typical view, so their 1.03 mW stands in every corner and is an estimate.
 ``make 1ghz-leakage-report`` writes the tables below, and ``make final-leakage-report`` those of the final
-revision.
+revision. ``LEAKAGE_STAGE`` selects the layout (``6_final`` for that of release 1.1), ``LEAKAGE_WORKLOAD`` a sign-off
+run's ``power/instances.tsv`` for the workload power, and ``LEAKAGE_SLACK`` the stage's slack table.
 
 Before the first swap (run leak-0)
 ----------------------------------

@@ -4,11 +4,12 @@ Releases
 Release 1.0
 -----------
 
-Run release-1 signed off the release commit 61e9ece from a clean clone, with an empty HOME, no ``build/`` and the
-locked limits beside the clone. ``make signoff SIGNOFF_THREADS=8`` laid out both revisions at 4 threads, wrote their
-views and ran the sign-off command at 8 threads and the own checks on each, in 6,628 s. Then
-``signoff run signoff/dtlb-final.toml --release -j 8 --out build/final/signoff/release`` signed the final layout off
-against the release bars, in 2,367 s.
+Release 1.0 is the final revision at commit 61e9ece (``61e9ecee8a7f74a190eef54d42a99975acf8750e``). Run release-1
+signed it off from a clean clone, with an empty HOME, no ``build/`` and the locked limits beside the clone. ``make
+signoff SIGNOFF_THREADS=8`` laid out both revisions at 4 threads, wrote their views and ran the sign-off command at 8
+threads and the own checks on each, in 6,628 s. Then ``signoff run signoff/dtlb-final.toml --release -j 8 --out
+build/final/signoff/release`` signed the final layout off against the release bars, in its own folder, in 2,367 s. The
+release report lists nothing as open.
 
 ::
 
@@ -16,11 +17,11 @@ against the release bars, in 2,367 s.
    SIGNOFF PASS dtlb-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS dtlb-final: 30 passed; not applicable: antenna, rebuilt, levels, faults     (--release)
 
-Both routed DEFs were byte-identical to those of the working builds of runs freeze-2 and final-4, and the record check
-passed on both revisions. The own checks passed on both: scan shift through all eight chains (1,566 and 1,596 cycles),
-four-state reset with 13 control outputs known, the targets, and for the final revision the DEF comparison, the view
-read-back (largest arc difference 4.71 ps at SS, pessimistic), the bound properties over the 12 bench runs and all 11
-planted faults.
+Both routed DEFs were byte-identical to those of the working builds of runs freeze-2 and final-4. The lock and record
+checks passed on both revisions, and every figure equalled the record. The own checks passed on both: scan shift
+through all eight chains (1,566 and 1,596 cycles), four-state reset with 13 control outputs known, the targets, and
+for the final revision the DEF comparison, the view read-back (largest arc difference 4.71 ps at SS, pessimistic), the
+bound properties over the 12 bench runs and all 11 planted faults.
 
 ==============================  ==================  ==================
 Figure                          base                final
@@ -34,18 +35,21 @@ Cells, synthesis and layout     41,935 and 50,698   46,633 and 56,782
 Mutants, all and control        28/30, 16/20        28/30, 15/20
 ==============================  ==================  ==================
 
+The final revision also gave 99.7% of lines and 97.0% of branches covered, on a die of 27,635 um2.
+
 CI (``.ci/run``, an empty HOME) passed on a clean clone of the same commit in 1,255 s while the release run shared the
 machine. Not run: the models (``make model``), which stay outside CI and the release; flat timing with a top.
 
 Release 1.1
 -----------
 
-Run release-2 signed off the release commit e4fcc0f from a clean clone, with an empty HOME, no ``build/`` and the
-locked limits beside the clone. ``make signoff SIGNOFF_THREADS=6`` laid out the base revision first, then signed off
-the base and final revisions one after the other beside the 1 GHz revision, two sign-offs at a time, each with its
-layout from RTL to GDS at 4 threads, its views and its own checks. It ended with exit status 0 after 6,768 s. Then
-``signoff run signoff/dtlb-1ghz.toml --release -j 8 --out build/1ghz/signoff/release`` signed the 1 GHz layout off
-against the release bars, in 2,500 s.
+Release 1.1 is the 1 GHz revision at commit e4fcc0f (``e4fcc0f430c5b68039e8089addb9f7ca2a9659cb``). Run release-2
+signed it off from a clean clone, with an empty HOME, no ``build/`` and the locked limits beside the clone. ``make
+signoff SIGNOFF_THREADS=6`` laid out the base revision first, then signed off the base and final revisions one after
+the other beside the 1 GHz revision, two sign-offs at a time, each with its layout from RTL to GDS at 4 threads, its
+views and its own checks. It ended with exit status 0 after 6,768 s. Then ``signoff run signoff/dtlb-1ghz.toml
+--release -j 8 --out build/1ghz/signoff/release`` signed the 1 GHz layout off against the release bars, in its own
+folder, in 2,500 s. The release report lists nothing as open.
 
 ::
 
@@ -54,12 +58,12 @@ against the release bars, in 2,500 s.
    SIGNOFF PASS dtlb-1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS dtlb-1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults     (--release)
 
-The three routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12 (md5 0116a79d, 908bc7e6
-and ab18a970), and the record check passed on all three. The own checks passed on all three: scan shift through all
-eight chains (1,566, 1,596 and 1,596 cycles), four-state reset with 13 control outputs known, the targets (SLVT 1.8%,
-2.0% and 24.2%), and for the final and 1 GHz revisions the DEF comparison, the view read-back (largest arc
-difference 4.71 and 4.36 ps at SS, pessimistic), the bound properties over the 12 bench runs and all 11 planted
-faults.
+The three routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12 (md5 0116a79d, 908bc7e6 and
+ab18a970). The lock and record checks passed on all three, and every figure equalled the record. The own checks passed
+on all three: scan shift through all eight chains (1,566, 1,596 and 1,596 cycles), four-state reset with 13 control
+outputs known, the targets (SLVT 1.8%, 2.0% and 24.2%), and for the final and 1 GHz revisions the DEF comparison, the
+view read-back (largest arc difference 4.71 and 4.36 ps at SS, pessimistic), the bound properties over the 12 bench
+runs and all 11 planted faults.
 
 ==============================  ==================  ==================  ==================
 Figure                          base                final               1 GHz
@@ -73,6 +77,8 @@ Power, workload run, TT         52.8 mW             53.0 mW             56.0 mW
 Cells, synthesis and layout     41,935 and 50,698   46,633 and 56,782   46,411 and 60,347
 Mutants, all and control        28/30, 16/20        28/30, 15/20        28/30, 15/20
 ==============================  ==================  ==================  ==================
+
+The 1 GHz revision gave 99.7% of lines and 97.0% of branches covered, as the final revision did.
 
 CI (``.ci/run``, an empty HOME) passed on a clean clone of commit e65e5dc, which adds only records and the picture
 to the release commit, in 1,584 s while the release run shared the machine. Not run: the models (``make model``),
@@ -126,9 +132,9 @@ Cells, synthesis and layout     41,935 and 50,698   46,633 and 56,782   46,411 a
 Mutants, all and control        28/30, 16/20        28/30, 15/20        28/30, 15/20
 ==============================  ==================  ==================  ==================
 
-CI (``.ci/run``, an empty HOME) passed on a clean clone of commit 5d29a84 in 1,455 s beside release-3, and on a
-clean clone of commit 9ada883 in 1,074 s with the machine otherwise idle for most of the run. Not run: the models
-(``make model``) and flat timing with a top.
+CI (``.ci/run``, an empty HOME) passed on a clean clone of commit 5d29a84 in 1,455 s (24.3 min) beside release-3,
+against 26.6 min before its parts ran side by side, and on a clean clone of commit 9ada883 in 1,074 s with the machine
+otherwise idle for most of the run. Not run: the models (``make model``) and flat timing with a top.
 
 Release 1.2 therefore did not stand on run release-3, and was run again from a clean clone (release-4 below).
 
@@ -200,3 +206,7 @@ its 2%. Run record-4 then signed the same build off again with ``--record`` (``-
 checks passed, the record check not applicable while it writes), so the record is now that of release 1.2: setup
 0.022945 ns, hold 0.009913 ns and 55.6941 mW replace 0.018376 ns, 0.00962 ns and 55.69 mW, and the other 15 figures
 are unchanged.
+
+CI now runs its parts side by side at about eight threads, and every check of CI still runs in it. It passed in 884 s
+(14.7 min) when commit dbc91e3 landed, and in 968 s (16.1 min) on a clean clone of commit 33c2baa with the machine
+otherwise idle.

@@ -125,132 +125,65 @@ Open:
 ## Release 1.2
 
 Release 1.2 is the 1 GHz revision with its leakage recovered, at commit `dbc91e37655b9da0ebd2533d6cafd964d3bfc28e`.
-Run release-4 took a clean clone of that commit, with an empty HOME and no `build/`, and the locked limits beside it.
-Nothing else ran on the machine during it:
-
-| Step | Threads | Time | Verdict |
-|---|---|---|---|
-| `make signoff SIGNOFF_THREADS=6`: the base layout first, then the base and final revisions one after the other beside the 1 GHz revision, each from RTL to GDS and views, the 1 GHz layout ending with its leakage recovery, then the sign-off command and the own checks | 4 (flow), 6 (sign-off), two sign-offs at a time | 2 h 23 min (8,608 s), exit status 0 | base SIGNOFF PASS (29 checks), final SIGNOFF PASS (30 checks), 1 GHz SIGNOFF PASS (30 checks, lock, frozen and record included); own checks passed on all three |
-| `signoff run signoff/dtlb-1ghz.toml --release -j 6 --out build/1ghz/signoff/release`, started 31 min in, once the 1 GHz sign-off had started, beside the above | 6 | 1 h 47 min (6,440 s) | SIGNOFF PASS (30 checks, release bars, nothing open) |
+Run release-4 took a clean clone of that commit, with an empty HOME, no `build/` and the locked limits beside it, on
+an otherwise idle machine. `make signoff SIGNOFF_THREADS=6` built all three revisions from RTL to GDS and views, the
+1 GHz layout ending with its leakage recovery, and ended with exit status 0 after 2 h 23 min. It gave SIGNOFF PASS for
+the base revision (29 checks), the final revision (30 checks) and the 1 GHz revision (30 checks, lock, frozen and
+record included), and the own checks passed on all three. The 1 GHz revision's `--release` sign-off, started beside
+it, gave SIGNOFF PASS against the release bars in 1 h 47 min, with nothing open.
 
 The three routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12, and the recovered 1 GHz DEF
-to that of run leak-2. The 1 GHz revision gave setup +22.9 ps (functional) and +710.2 ps (shift) at SS, hold +9.9 ps
-at FF in both modes, IR drop 1.53% (10.7 mV), 55.7 mW on the workload run with 1.08 mW of leakage at TT, skew at the
-port registers 10.3 ps, 46,411 synthesized and 60,347 routed cells, SLVT 1.4%, LVT 29.8% and RVT 68.8% by the own
-check, coverage 99.7% and 97.0%, mutants 28 of 30 and 15 of 20. The base and final revisions gave the figures of
-Release 1.0. Its own checks include the same-footprint check of the recovery (49,625 swaps) and the read-back of the
-views with their leakage. The record is `runs/release.rst`, and what stays open is listed under Status.
+to that of run leak-2. The 1 GHz revision's figures are those of the targets table, and the base and final revisions
+gave those of release 1.0. The own checks include the same-footprint check of the recovery (49,625 swaps) and the
+read-back of the views with their leakage. The record is `runs/release.rst`, and the first clean run, release-3, is
+described under Status.
 
-The first clean run, release-3 at commit 5d29a84, failed the 1 GHz record check on four figures missing from
-`runs/signoff.csv` and did not run three own checks; commits 387d9e2 and 9ada883 fixed both.
+CI runs its parts side by side at about eight threads. It passed in 968 s (16.1 min) on a clean clone of commit
+33c2baa, with the machine otherwise idle. Its earlier times are in `runs/release.rst`.
 
-CI now runs its parts side by side at about eight threads. It passed in 968 s (16.1 min) on a clean clone of commit
-33c2baa, with the machine otherwise idle, in 884 s (14.7 min) when commit dbc91e3 landed,
-on a clean clone of commit 9ada883 in 1,074 s (17.9 min) with the machine otherwise idle for most of the run, and in
-1,455 s (24.3 min) on a clean clone of commit 5d29a84 beside run release-3, against 26.6 min before. Every check of CI
-still runs in it.
-
-## Release 1.1
-
-Release 1.1 is the 1 GHz revision at commit `e4fcc0f430c5b68039e8089addb9f7ca2a9659cb`. Run release-2 took a clean
-clone of that commit, with an empty HOME and no `build/`, and the locked limits beside it:
-
-| Step | Threads | Time | Verdict |
-|---|---|---|---|
-| `make signoff SIGNOFF_THREADS=6`: the base layout first, then the base and final revisions one after the other beside the 1 GHz revision, each from RTL to GDS and views, the sign-off command and the own checks | 4 (flow), 6 (sign-off), two sign-offs at a time | 1 h 53 min | base SIGNOFF PASS (29 checks), final SIGNOFF PASS (30 checks), 1 GHz SIGNOFF PASS (30 checks, lock and record included); own checks passed on all three |
-| `signoff run signoff/dtlb-1ghz.toml --release` on the 1 GHz layout, in its own folder | 8 | 42 min | SIGNOFF PASS (30 checks, release bars, nothing open) |
-
-The three routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12, and every figure equalled
-the record: for the 1 GHz revision setup +66.4 ps (func) and +782.8 ps (shift) at SS, hold +7.1 ps at FF, IR drop
-1.53%, 56.0 mW on the workload run, 46,411 synthesized and 60,347 routed cells, SLVT 24.2%, coverage 99.7% and 97.0%,
-mutants 28 of 30 and 15 of 20. The base and final revisions gave the figures of Release 1.0. CI passed on a clean
-clone in 26 minutes. The record is `runs/release.rst`, and what stays open is listed under Status.
-
-## Release 1.0
-
-Release 1.0 is the final revision at commit `61e9ecee8a7f74a190eef54d42a99975acf8750e`. Run release-1 took a clean
-clone of that commit, with an empty HOME and no `build/`, and the locked limits beside it:
-
-| Step | Threads | Time | Verdict |
-|---|---|---|---|
-| `make signoff SIGNOFF_THREADS=8`: both layouts from RTL to GDS and views (flow at 4 threads), the sign-off command and the own checks on each | 4 (flow), 8 (sign-off) | 1 h 50 min | base revision SIGNOFF PASS (29 checks, lock and record included); final revision SIGNOFF PASS (30 checks, lock and record included); own checks passed on both, the view read-back, bound properties and 11 planted faults on the final |
-| `signoff run signoff/dtlb-final.toml --release` on that layout, in its own folder | 8 | 39 min | SIGNOFF PASS (30 checks, release bars, nothing open) |
-
-Both routed DEFs were byte-identical to those of runs freeze-2 and final-4, and every figure equalled the record:
-setup +73.7 ps (func) and +785.8 ps (shift) at SS, hold +6.9 ps at FF, IR drop 1.44%, 53.0 mW on the workload run,
-46,633 synthesized and 56,782 routed cells, coverage 99.7% and 97.0%, mutants 28 of 30 and 15 of 20, die
-27,635 um2. The base revision gave +86.3 ps, +10.0 ps, 1.59% and 52.8 mW as in run freeze-2. CI passed on a clean
-clone of the same commit in 21 minutes. The record is `runs/release.rst`, and what stays open is listed under Status.
+Earlier releases, 1.0 and 1.1, are recorded in `runs/release.rst`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of the base revision, frozen, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `eco/` | the final revision: its patch to `rtl/` and `tb/`, and the design files of the final and 1 GHz revisions for the sign-off command |
-| `tb/` | the top-level testbench, its reference model of the translation, the scan and reset benches, and models of the macros and the clock-gating cell |
-| `model/` | Murphi models of the replay and maintenance ordering (`make model`, outside CI) |
-| `formal/` | the proof that replay-queue entry 7 is never allocated, on one port of the final revision's RTL (`make queue-proof`) |
+| `rtl/` | the base revision's RTL, frozen, one module per file, with SRAMs, clock gates and synchronizers behind wrappers |
+| `eco/` | the final revision's patch to `rtl/` and `tb/`, and the design files of the final and 1 GHz revisions |
+| `tb/` | testbench, reference model, scan and reset benches, models of the macros and the clock gate |
+| `model/`, `formal/` | Murphi models of the replay and maintenance ordering, and the replay-queue proof |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts and their settings |
-| `scripts/` | the own sign-off checks (scan shift, four-state reset, targets), the floorplan check and the layout picture |
-| `signoff/` | sign-off configuration, with the specification's locked limits and the pending list |
-| `doc/` | the specification: plan, interface, integration notes and the design review |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts and settings |
+| `scripts/` | own sign-off checks, the floorplan check and the layout picture |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | the specification (plan and interface), integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `tests/cases/` | inputs of our own that the checks must reject |
-| `tests/planted/` | faults planted in the final revision's RTL, each of which the bench or a bound property must catch |
+| `tools/` | all that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
+| `tests/` | inputs that the checks must reject (`tests/cases/`), and faults planted in the final RTL (`tests/planted/`) |
 
 ## Use
 
 The project needs the tools listed in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD,
-OpenSTA, Verilator, KLayout, Python 3, SymbiYosys with Yosys and the Yices solver (the replay-queue proof in `make ci`), and the `signoff` command, which is the project's sign-off and is not part of
-this repository. `make model` also needs Rumur.
+OpenSTA, Verilator, KLayout, Python 3, SymbiYosys with Yosys and the Yices solver (the replay-queue proof in
+`make ci`), and the `signoff` command, which is the project's sign-off and is not part of this repository.
+`make model` also needs Rumur. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, its parts run side by side at about eight threads: for the 1 GHz revision, lock and design, its placement at 1.000 ns with the placement, floorplan and equivalence checks, the DEF comparison and the early sign-off; the replay-queue proof and its bad input; for the final revision, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the DEF comparison and the equivalence proof, and the early sign-off of the placed layout; for the frozen base revision, lock, design, bench and coverage, and its placement with the placement and floorplan checks; the bad inputs of the own checks |
-| `make views` | synthesis to GDS, and the hand-off views in `build/views/` (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of each mode, pin-order file `dtlb_pins.tsv`) |
-| `make final-views` | the same for the final revision in `build/final/views/` |
-| `make final-views-check` | reads the final revision's views back (`make views-check` for the base revision's) |
-| `make final-properties` | the final revision's bench with the assertions of `tb/dtlb_properties.sv` bound into the RTL |
-| `make final-properties-planted` | each fault of `tests/planted/` must make the bench or a bound assertion fail with its own line |
-| `make final-congestion-map` | reruns the first global-route pass and draws its overflowed edges over the floorplan |
-| `make final-compare` | the outline, every pin and every macro of the final revision's routed DEF against the base revision's |
-| `make signoff` | the base, final and 1 GHz revisions from a clean checkout, each followed by the sign-off command and the own checks; the released revisions run one after the other, beside the 1 GHz revision |
-| `make signoff-checks` | scan shift simulation, four-state reset simulation and the target checks, on the latest layout (`make final-signoff-checks` adds the DEF comparison, the view read-back, the bound properties and the planted faults for the final revision) |
-| `make model` | the Murphi models |
-| `make queue-proof` | the replay-queue proof and its covers with SymbiYosys and Yices (`make queue-proof-bad-input` checks that it fails with the stall threshold at three free entries) |
-| `make 1ghz-picture` | `doc/layout.png` from the 1 GHz revision's routed layout (`make final-picture` draws the final revision's, as in release 1.0) |
-| `make 1ghz-gds`, `make 1ghz-views`, `make 1ghz-signoff-run` | the 1 GHz revision to GDS, its views in `build/1ghz/views/`, and its sign-off with the own checks; every `final-*` goal has a `1ghz-*` twin |
-| `make 1ghz-vt-recovery` | the leakage recovery on the 1 GHz revision's routed database, and the GDS merge after it (part of `make 1ghz-gds`) |
-| `make 1ghz-vt-swap-check` | holds the DEF after the recovery to master-only, same-footprint changes of the routed DEF before it |
-| `make 1ghz-leakage-report` | leakage at SS, TT and FF by flavour and unit (`LEAKAGE_STAGE=6_final` for release 1.1's layout, `LEAKAGE_WORKLOAD=` a sign-off run's `power/instances.tsv` for the workload power, `LEAKAGE_SLACK=` the stage's slack table); `make final-leakage-report` for the final revision |
-| `make 1ghz-timing-classes ENDPOINTS_STAGE=3_place ENDPOINTS_SLACK=0` | a stage's setup endpoints below a slack, sorted into the timing plan's classes with their logic depth |
+| `make ci` | the test command, at about eight threads: lock, design, and placement with its checks for all three revisions, bench and coverage for the base and final revisions, mutants for the final, the equivalence proof, the DEF comparison and the early sign-off for the final and 1 GHz revisions, the replay-queue proof with its bad input, and the bad inputs of the own checks |
+| `make views` | synthesis to GDS and the hand-off views, in `build/views/` (`make views-check` reads them back) |
+| `make signoff` | the three revisions from a clean checkout, each with the sign-off command and the own checks, the released ones one after the other beside the 1 GHz revision |
+| `make signoff-checks` | scan shift, four-state reset and the target checks on the latest layout (`make final-signoff-checks` adds the DEF comparison, the view read-back, the bound properties and the planted faults) |
+| `make final-*`, `make 1ghz-*` | the same goals for the final revision in `build/final/` and the 1 GHz revision in `build/1ghz/`. `make 1ghz-gds` ends with the leakage recovery (`make 1ghz-vt-recovery`) and the GDS merge after it |
+| `make model`, `make queue-proof` | the Murphi models, and the replay-queue proof with its covers |
+| `make 1ghz-picture` | `doc/layout.png` from the 1 GHz layout (`make final-picture` draws the final revision, as in release 1.0) |
 
-`build/` holds every result and is never committed.
+The goals of single checks and reports (`final-properties`, `final-properties-planted`, `final-compare`,
+`final-congestion-map`, `queue-proof-bad-input`, `1ghz-vt-swap-check`, `1ghz-leakage-report` and
+`1ghz-timing-classes`) are defined with their options in the `Makefile` and its includes, and explained in the
+run records that use them.
 
-## Final revision
+## Final and 1 GHz revisions
 
-The final RTL drop is one patch, `eco/final.patch`, against the frozen `rtl/` and `tb/`. Every `make final-*` target
-applies it to a copy in `build/final/src/` and runs the base revision's stages in `build/final/`, so the frozen sources
-and their build stay untouched. Only the floorplan step differs: die, rows, macros, signal pins and the channel
-blockages are read from the base revision's routed DEF (`build/flow/final/dtlb.def`), and taps, power grid, scan,
-placement, clock tree, routing and ECO run as in the base, with three settings of the final revision's own
-(`flow/fastroute_final.tcl`, boxes of lower density in `flow/floorplan_frozen.tcl`, and `flow/global_route_final.tcl`). `signoff/dtlb-final.toml` signs the final revision off with
-its own locked limits (`signoff/dtlb-final.limits.toml`, the same targets with a cell ceiling for its size), `eco/design.json` and a `[frozen]` table that holds ports, pins, pin order and outline to the
-base layout. `scripts/compare_def.py` checks the outline, every pin and every macro of the two DEFs. CI places the
-base revision only, so its final flow reads the floorplan from the base revision's placed DEF and compares its own
-placed DEF with that one.
-
-## 1 GHz revision
-
-`make 1ghz-*` builds the final revision's RTL in `build/1ghz/`, with `CORE_PERIOD=1000` in the environment, which
-sets the core period of `constraints/dtlb_func.sdc` (1,111 ps without it). Its RTL and bench are the final
-revision's. Its layout differs from the final revision's in two settings:
-`flow/floorplan_1ghz.tcl` places the crossing boxes as full blockages and adds a fifth over the strap columns east of
-main-TLB way 0, and `flow/global_route_1ghz.tcl` writes the endpoints within 50 ps on global routes for
-`scripts/timing_classes.py`. `signoff/dtlb-1ghz.toml` signs it off with its locked limits
-(`signoff/dtlb-1ghz.limits.toml`, the final revision's at 1.0 ns), `eco/design_1ghz.json` and the same `[frozen]`
-table against the base layout.
-
+`make final-*` applies `eco/final.patch` to a copy of the frozen sources and lays the result out in the base
+revision's outline, pins and macro placement (`runs/final.rst`). `make 1ghz-*` builds the same sources with
+`CORE_PERIOD=1000`, a 1,000 ps core period (`runs/1ghz.rst`).
