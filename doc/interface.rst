@@ -619,7 +619,9 @@ resource. "Free" means that either order can occur and both are correct.
        for the other beyond the walks that both wait for.
    * - A write of MEMCTL or of an ERRMEM disable bit against lookups and
        walks
-     - Free for each lookup, probe or walk step. No entry is invalidated.
+     - Free for each lookup, probe or walk step. No entry is invalidated,
+       except that in revision 0x0101 a change of wcumissforce flushes the
+       micro-TLB (see Revision 0x0101).
    * - A write-one-to-clear of an ERRMEM status bit in the cycle in which
        the same error is logged again
      - The new event wins, and the bit stays set.
@@ -723,7 +725,7 @@ Bits     Field            Access  Reset             Meaning
 7:0      utlbentries      RO      ``UTLB_ENTRIES``  Micro-TLB entries built
 11:8     walkcontexts     RO      8                 Walk contexts
 15:12    replayentries    RO      8                 Replay-queue entries per port
-31:16    revision         RO      0x0100            Revision of this interface
+31:16    revision         RO      0x0100            Revision of this interface (0x0101 in revision 0x0101)
 =======  ===============  ======  ================  ==========================================
 
 MEMCTL (0x02, 0x03)
@@ -744,7 +746,7 @@ been used recently. Values above ``UTLB_ENTRIES`` - 1 act as
 ``UTLB_ENTRIES`` - 1. Lowering the field invalidates nothing, so entries
 above the new limit can still hit until they are invalidated. Unlike the
 reference register, a change of wcumissforce does not flush the
-micro-TLB.
+micro-TLB, except in revision 0x0101 (see Revision 0x0101).
 
 HCR (0x04, 0x05)
 ^^^^^^^^^^^^^^^^
@@ -1079,3 +1081,61 @@ points only:
   still answer requests with translations from before the operation.
 * Writes of the translation registers take effect without a hold, so a
   walk step uses the old or the new value.
+
+Revision 0x0101
+---------------
+
+Revision 0x0101 is the final revision with one change, made after its
+layout was fixed: a change of MEMCTL.wcumissforce flushes the micro-TLB,
+as the description of that bit in AP_CVMMEMCTL0_EL1 of the Cavium BDK AP
+system-register definitions says. Software written for that register
+relies on the flush to make every later translation walk again with the
+new setting. Ports, pins, timing and all else are those of the final
+revision above. ID.revision reads 0x0101, where the final revision and
+the base revision read 0x0100.
+
+Micro-TLB flush
+~~~~~~~~~~~~~~~
+
+* A write of MEMCTL's high half (address 0x03) whose bit 41
+  (``rg_wdata[9]``) differs from the current wcumissforce invalidates
+  every micro-TLB entry, all ``UTLB_ENTRIES`` of them. Call edge W the
+  ``clk`` edge at which the new MEMCTL value takes effect. The entries are
+  invalidated at edge W + 1, the next edge. A high-half write that leaves
+  wcumissforce as it is invalidates nothing, whatever it writes to the
+  other fields. Writes of the low half, which only stage, reads, and
+  changes of utlbentriesm1 or tlbiall invalidate nothing.
+* A micro-TLB compare (P0 of a lookup) in the cycle that edge W + 1
+  begins or later finds no entry written at or before edge W + 1. The
+  compare in the cycle between edges W and W + 1 still sees the entries of
+  before. Both edges come before ``rg_ack`` rises, so a lookup presented
+  after ``rg_ack`` rises hits only on an entry that a refill wrote after
+  edge W + 1. A lookup presented before ``rg_req`` rises is compared
+  before edge W, because the request crosses a two-flop synchronizer
+  first. For a lookup presented between the two, the crossings decide on
+  which side it is compared. A replay does not compare the micro-TLB: it
+  carries the translation that the main TLB or the walk returned.
+* A refill that writes the micro-TLB at edge W or W + 1 is lost, and its
+  entry is invalid from edge W + 1 on. Its translation still gives the
+  final answer of each request that waits for it, by replay. Refills at
+  later edges write as usual. A lost refill still counts as a micro-TLB
+  write for ERRMEM.utlbperrforce: the bit is cleared, and no parity
+  error is seen from it.
+* Lookups, replays, main-TLB lookups and walks in flight carry on to
+  their final answers and are not restarted. Each walk-cache probe uses
+  the value of wcumissforce in the cycle of the probe, as before.
+* A maintenance operation running at the time runs on unchanged. The
+  flush neither waits for it nor lengthens it, and ``mt_done`` follows
+  the Completion rule. The operation's micro-TLB invalidation after edge
+  W + 1 finds only entries refilled after that edge.
+* A diagnostic read of a micro-TLB entry returns the entry as it stands
+  in the cycle of the read: valid up to edge W + 1, invalid from then on
+  unless it was refilled.
+* A core reset clears the micro-TLB and sets wcumissforce to 0. A write
+  that meets a core reset is performed before it, and the reset then
+  clears all, or is performed once afterwards, and then flushes if its
+  bit 41 is 1. A register-port reset lets an access in flight be
+  performed once or not at all, so the flush happens once with the
+  write or not at all.
+* While ``scan_en`` is high the micro-TLB's valid bits are loaded from
+  the scan chains, and no flush takes place.
