@@ -1,16 +1,17 @@
 # REVISION
 # REVISION=final builds the final revision in its own folder, from the copy of rtl/ and tb/ that eco/final.patch has
 # changed, in the base revision's floorplan. REVISION=1ghz builds the same RTL and bench at the 1 GHz speed grade, in
-# the same floorplan.
+# the same floorplan. REVISION=eco is the 1 GHz revision with eco/memctl_flush.patch on top, made in metal only on
+# the 1 GHz revision's spare-cell database.
 REVISION ?= base
 BASE_BUILD_DIR ?= build
-ECO_REVISIONS = final 1ghz
+ECO_REVISIONS = final 1ghz eco
 ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 BUILD_DIR = $(BASE_BUILD_DIR)/$(REVISION)
 FINAL_SOURCES = $(BUILD_DIR)/src
 RTL_FILES = $(sort $(wildcard $(FINAL_SOURCES)/rtl/*.sv))
 endif
-ifeq ($(REVISION),1ghz)
+ifneq ($(filter 1ghz eco,$(REVISION)),)
 export CORE_PERIOD = 1000
 endif
 
@@ -20,8 +21,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR = $(BUILD_DIR)/synth
 STAMPS = $(BUILD_DIR)/stamps
 
-# The 1 GHz revision's layout ends with its leakage recovery, the others with the final stage.
-LAYOUT_AFTER_FINAL = $(if $(filter 1ghz,$(REVISION)),6_vt)
+# The 1 GHz revision's layout ends with its leakage recovery, the changed revision's with the metal-only change,
+# and the others with the final stage.
+LAYOUT_AFTER_FINAL = $(if $(filter 1ghz,$(REVISION)),6_vt)$(if $(filter eco,$(REVISION)),8_eco)
 LAYOUT_END = $(or $(LAYOUT_AFTER_FINAL),6_final)
 
 include tools/flow.mk
@@ -320,7 +322,8 @@ MACRO_MASTERS = fakeram_256x128 fakeram7_128x64
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BASE_BUILD_DIR=$(BUILD_DIR)
 FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order views-check flow-checks check \
   equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture \
-  properties properties-bad-input properties-planted congestion-map timing-classes leakage-report vt-recovery vt-swap-check
+  properties properties-bad-input properties-planted congestion-map timing-classes leakage-report vt-recovery vt-swap-check \
+  spares spare-check spare-check-bad-input
 .PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
   $(addprefix final-,$(FINAL_GOALS))
 
@@ -328,6 +331,7 @@ ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 SOURCE_FILES = $(sort $(shell find rtl tb -type f))
 ECO_PATCHES_final = eco/final.patch
 ECO_PATCHES_1ghz = eco/final.patch
+ECO_PATCHES_eco = eco/final.patch eco/memctl_flush.patch
 ECO_PATCHES = $(ECO_PATCHES_$(REVISION))
 apply_patches = $(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(FINAL_SOURCES) < $(patch) &&) true
 
@@ -355,21 +359,26 @@ frozen-floorplan: $(FROZEN_FLOORPLAN)
 FLOORPLAN_INPUTS = flow/floorplan_frozen.tcl $(FROZEN_FLOORPLAN)
 FOOTPRINT_final = flow/floorplan_frozen.tcl
 FOOTPRINT_1ghz = flow/floorplan_1ghz.tcl
+FOOTPRINT_eco = flow/floorplan_1ghz.tcl
 GLOBAL_ROUTE_HOOK_final = flow/global_route_final.tcl
 GLOBAL_ROUTE_HOOK_1ghz = flow/global_route_1ghz.tcl
+GLOBAL_ROUTE_HOOK_eco = flow/global_route_1ghz.tcl
 FLOW += FLOORPLAN_DEF=$(abspath $(FROZEN_FLOORPLAN)) DIE_AREA= CORE_AREA= FOOTPRINT_TCL=$(CURDIR)/$(FOOTPRINT_$(REVISION)) \
   FASTROUTE_TCL=$(CURDIR)/flow/fastroute_final.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GLOBAL_ROUTE_HOOK_$(REVISION))
 PLAN_SETTINGS += flow/fastroute_final.tcl flow/global_route_final.tcl $(REVISION_SETTINGS_$(REVISION))
 
 # The 1 GHz revision's own settings.
 REVISION_SETTINGS_1ghz = flow/global_route_1ghz.tcl flow/endpoints.tcl flow/floorplan_1ghz.tcl
+REVISION_SETTINGS_eco = $(REVISION_SETTINGS_1ghz)
 $(STAMPS)/2_1_floorplan: $(FROZEN_FLOORPLAN)
 
 # Sign-off and the own checks read the patched testbench, and the outline's utilization is still that of the base netlist.
 SIGNOFF_NAME_final = dtlb-final
 SIGNOFF_NAME_1ghz = dtlb-1ghz
+SIGNOFF_NAME_eco = dtlb-1ghz-eco
 DESIGN_FILE_final = eco/design.json
 DESIGN_FILE_1ghz = eco/design_1ghz.json
+DESIGN_FILE_eco = eco/design_eco.json
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME_$(REVISION)).toml
 SIGNOFF_OUT = --out $(BUILD_DIR)/signoff/$(SIGNOFF_NAME_$(REVISION))
 DESIGN_FILE = $(DESIGN_FILE_$(REVISION))
@@ -400,6 +409,17 @@ GRADE_MAKE = $(MAKE) --no-print-directory REVISION=1ghz BASE_BUILD_DIR=$(BUILD_D
 $(addprefix 1ghz-,$(FINAL_GOALS)): 1ghz-%:
 	$(GRADE_MAKE) sources
 	$(GRADE_MAKE) $*
+
+# The changed revision has the same goals. Those that read its layout first bring the 1 GHz revision's spare-cell
+# database up to date.
+ECO_MAKE = $(MAKE) --no-print-directory REVISION=eco BASE_BUILD_DIR=$(BUILD_DIR)
+ECO_LAYOUT_GOALS = final views pin-order views-check signoff-checks scan-sim xsim check-targets compare signoff-run \
+  picture leakage-report spare-check
+.PHONY: $(addprefix eco-,$(FINAL_GOALS) gds)
+$(addprefix eco-,$(FINAL_GOALS) gds): eco-%:
+	$(if $(filter $*,$(ECO_LAYOUT_GOALS) gds),$(GRADE_MAKE) sources && $(GRADE_MAKE) spares)
+	$(ECO_MAKE) sources
+	$(ECO_MAKE) $(patsubst gds,final,$*)
 
 .PHONY: 1ghz-gds
 1ghz-gds:
@@ -466,6 +486,7 @@ include formal/formal.mk
 include scripts/checks.mk
 include scripts/vt_swap.mk
 include tools/leakage.mk
+include tools/spares.mk
 
 # LEAKAGE RECOVERY
 # The 1 GHz revision's routed database goes through one more stage, which swaps cells to slower flavours of the same
@@ -495,11 +516,71 @@ vt-swap-check: $(STAMPS)/6_vt
 	@mkdir -p $(CHECKS_DIR)
 	$(call check_vt_swap,$(FLOW_RESULTS)/6_final.def,$(FLOW_RESULTS)/6_vt.def,$(CHECKS_DIR)/vt_swap.json)
 
+# SPARE CELLS
+# Spare clusters go into free sites of the 1 GHz revision's recovered database, which is then the base-layer
+# database of later metal-only changes. One cluster stands for each part of about 1,700 logic cells, so that the
+# spares come to about 1% of the cells. The recovered database and the final folder stay as they are, and the
+# spare-cell layout is copied to a folder of its own.
+SPARES_CLUSTERS ?= 36
+SPARES_HALO ?= 2
+SPARES_SETUP_TARGET ?= $(VT_SETUP_TARGET)
+SPARES_DIR = $(BUILD_DIR)/flow/spares
+
+$(STAMPS)/7_spares: $(STAMPS)/6_vt FORCE
+	$(call run_stage,7_spares,$(call stage_db,6_vt) flow/spares.tcl flow/gds_pins.py tools/spares.mk $(PLAN_SETTINGS),$(call flow_spares,7_spares) && $(call flow_vt_gds,7_spares,spares) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/7_spares.gds,$(TOOL_VERSIONS) $(SPARES_CLUSTERS) $(SPARES_HALO) $(SPARES_SETUP_TARGET))
+	@mkdir -p $(SPARES_DIR)
+	@for kind in def gds; do \
+	  cmp -s $(FLOW_RESULTS)/7_spares.$$kind $(SPARES_DIR)/dtlb.$$kind || cp $(FLOW_RESULTS)/7_spares.$$kind $(SPARES_DIR)/dtlb.$$kind; \
+	done
+
+.PHONY: spares
+spares: $(STAMPS)/7_spares
+
+# SPARE CHECK
+# Every unused spare has its inputs on a tie cell or, for a flop's clock, on a leaf of the core clock, and no output
+# on a net. No spare lies in a placement blockage or within the macro halo. The table gives the count of each kind,
+# placed, used and left, and how far the farthest register is from the nearest spare of the kind that is left.
+SPARE_LEFS = $(PICTURE_LEFS)
+check_spares = python3 scripts/check_spares.py --def $(1) --lef $(SPARE_LEFS) --halo $(SPARES_HALO) $(if $(2),--json $(2))
+
+.PHONY: spare-check spare-check-bad-input
+spare-check:
+	@mkdir -p $(CHECKS_DIR)
+	$(call check_spares,$(if $(filter eco,$(REVISION)),$(FINAL_DIR)/dtlb.def,$(SPARES_DIR)/dtlb.def --unused),$(CHECKS_DIR)/spares.json)
+
+# The check must reject a spare whose output drives a net, one with an input left open, one on a net that no tie
+# cell drives, and one in a crossing box.
+spare-check-bad-input:
+	@$(call expect_failure,spares,$(call check_spares,tests/cases/spares_bad.def --unused),^FAIL spare_0_1_NAND2x1/B: unconnected input) && \
+	for fault in "spare_0_2_INVx2: inside the placement blockage" "spare_0_3_AND2x2/A: input on n1" "spare_0_4_BUFx4/Y: output drives n2"; do \
+	  grep -q "^FAIL $$fault" $(CHECKS_DIR)/bad/spares.log || { echo "the spare check missed: $$fault"; exit 1; }; \
+	done
+
+# METAL-ONLY CHANGE
+# The changed revision is made on the spare-cell database by rewiring spares and existing nets, and only the nets
+# that it touched are routed again. The address decodes that it reads are found by their function first.
+SPARES_DB = $(abspath $(BASE_BUILD_DIR))/1ghz/flow/results/asap7/dtlb/base/7_spares
+ECO_ADDRESS = 'u_reg_port\.access_addr\[\d\]\$$_DFFE_PP_'
+
+$(STAMPS)/8_eco: FORCE
+	@test -f $(SPARES_DB).odb || { echo "no spare-cell database at $(SPARES_DB).odb: make 1ghz-spares first"; exit 1; }
+	$(call run_stage,8_eco,$(SPARES_DB).odb $(SPARES_DB).spef $(SPARES_DB).v flow/eco_flush.tcl scripts/eco_decodes.py flow/gds_pins.py tools/spares.mk $(PLAN_SETTINGS),mkdir -p $(FLOW_RESULTS) && python3 scripts/eco_decodes.py --netlist $(SPARES_DB).v --liberty $(VT_SLOW_LIBERTY) --address $(ECO_ADDRESS) -o $(FLOW_RESULTS)/8_eco.decodes.tsv && $(call flow_eco_change,8_eco) && $(call flow_vt_gds,8_eco,eco) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/8_eco.gds && cp $(dir $(SPARES_DB))scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt,$(TOOL_VERSIONS) $(UTLB_ENTRIES))
+	@mkdir -p $(FINAL_DIR)
+	@for kind in def gds; do \
+	  cmp -s $(FLOW_RESULTS)/8_eco.$$kind $(FINAL_DIR)/dtlb.$$kind || cp $(FLOW_RESULTS)/8_eco.$$kind $(FINAL_DIR)/dtlb.$$kind; \
+	done
+
 ifeq ($(REVISION),1ghz)
 VIEW_LEAKAGE = 1
 VIEW_LIBERTY_slow = $(VT_SLOW_LIBERTY) $(MACRO_LIBERTY)
 VIEW_LIBERTY_fast = $(call vt_liberty,FF) $(MACRO_LIBERTY)
 signoff-checks: vt-swap-check
+endif
+ifeq ($(REVISION),eco)
+VIEW_LEAKAGE = 1
+VIEW_LIBERTY_slow = $(VT_SLOW_LIBERTY) $(MACRO_LIBERTY)
+VIEW_LIBERTY_fast = $(call vt_liberty,FF) $(MACRO_LIBERTY)
+signoff-checks: spare-check
 endif
 
 # LEAKAGE REPORT
