@@ -8,7 +8,7 @@ flow_spares = $(VT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_S
 # The change is made on the spare-cell database with the same libraries. Argument: stage.
 flow_eco_change = $(VT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_flush.tcl RUN_LOG_NAME_STEM=$(1) \
   ECO_INPUT_DB=$(SPARES_DB).odb ECO_INPUT_SPEF=$(SPARES_DB).spef ECO_OUTPUT=$(FLOW_RESULTS)/$(1) ECO_DECODES=$(FLOW_RESULTS)/$(1).decodes.tsv \
-  UTLB_ENTRIES=$(UTLB_ENTRIES)
+  UTLB_ENTRIES=$(UTLB_ENTRIES) ECO_SI_MARGIN=$(ECO_SI_MARGIN)
 
 # The changed revision's views and checks read the database after the change.
 ifeq ($(REVISION),eco)
