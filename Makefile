@@ -299,11 +299,12 @@ CI_MAKE = MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))' $(MAKE) 
 
 # The patched sources are written before the parts start, because the replay-queue proofs would write them too.
 ci: ci-sources
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse final-ci base-ci 1ghz-ci queue-proof queue-proof-bad-input
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse final-ci base-ci 1ghz-ci eco-ci queue-proof \
+	  queue-proof-bad-input
 
 base-ci: ci-base-place
 	$(CI_MAKE) ci-signoff CI_CHECKS=$(BASE_CI_CHECKS)
-	$(CI_MAKE) flow-checks check check-bad-input views-check-bad-input vt-swap-check-bad-input
+	$(CI_MAKE) flow-checks check check-bad-input views-check-bad-input vt-swap-check-bad-input spare-check-bad-input
 
 .PHONY: ci-base-place
 ci-base-place:
@@ -323,7 +324,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BASE_BUILD_DIR=$(BUILD_
 FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order views-check flow-checks check \
   equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture \
   properties properties-bad-input properties-planted congestion-map timing-classes leakage-report vt-recovery vt-swap-check \
-  spares spare-check spare-check-bad-input
+  spares spare-check spare-check-bad-input spares-signoff-run
 .PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
   $(addprefix final-,$(FINAL_GOALS))
 
@@ -414,7 +415,7 @@ $(addprefix 1ghz-,$(FINAL_GOALS)): 1ghz-%:
 # database up to date.
 ECO_MAKE = $(MAKE) --no-print-directory REVISION=eco BASE_BUILD_DIR=$(BUILD_DIR)
 ECO_LAYOUT_GOALS = final views pin-order views-check signoff-checks scan-sim xsim check-targets compare signoff-run \
-  picture leakage-report spare-check
+  picture leakage-report spare-check equivalence
 .PHONY: $(addprefix eco-,$(FINAL_GOALS) gds)
 $(addprefix eco-,$(FINAL_GOALS) gds): eco-%:
 	$(if $(filter $*,$(ECO_LAYOUT_GOALS) gds),$(GRADE_MAKE) sources && $(GRADE_MAKE) spares)
@@ -435,8 +436,11 @@ FINAL_CI_CHECKS ?= lock,design,bench,coverage
 ci-sources:
 	$(CI_MAKE) REVISION=final BASE_BUILD_DIR=$(BUILD_DIR) sources
 	$(CI_MAKE) REVISION=1ghz BASE_BUILD_DIR=$(BUILD_DIR) sources
+	$(CI_MAKE) REVISION=eco BASE_BUILD_DIR=$(BUILD_DIR) sources
 
-final-ci: ci-final-bench ci-final-mutants ci-final-layout
+# The final revision's RTL and bench are frozen since release 1.0, so its mutants run at its sign-off and in make
+# signoff, and CI runs those of the changed revision instead.
+final-ci: ci-final-bench ci-final-layout
 
 ci-final-bench: ci-sources
 	$(FINAL_CI_MAKE) ci-signoff CI_CHECKS=$(FINAL_CI_CHECKS)
@@ -451,6 +455,18 @@ ci-final-layout: ci-base-place ci-sources compare-bad-input
 	$(FINAL_CI_MAKE) ci-flow
 	$(FINAL_CI_MAKE) compare-placed
 	$(FINAL_CI_MAKE) ci-early
+
+# The changed revision's bench, coverage and mutants run as the final revision's did. Its layout is made in metal
+# only on a routed database, which CI does not build.
+ECO_CI_MAKE = $(CI_MAKE) REVISION=eco BASE_BUILD_DIR=$(BUILD_DIR)
+.PHONY: eco-ci ci-eco-bench ci-eco-mutants
+eco-ci: ci-eco-bench ci-eco-mutants
+
+ci-eco-bench: ci-sources
+	$(ECO_CI_MAKE) ci-signoff CI_CHECKS=lock,design,bench,coverage
+
+ci-eco-mutants: ci-sources
+	$(ECO_CI_MAKE) ci-signoff CI_CHECKS=mutants CI_SIGNOFF_DIR=ci-mutants
 
 # The 1 GHz revision has the final revision's RTL and bench, which final-ci runs. CI holds its own design
 # file and lock, places it at 1,000 ps with its floorplan, and runs the early sign-off on that placement.
@@ -533,8 +549,15 @@ $(STAMPS)/7_spares: $(STAMPS)/6_vt FORCE
 	  cmp -s $(FLOW_RESULTS)/7_spares.$$kind $(SPARES_DIR)/dtlb.$$kind || cp $(FLOW_RESULTS)/7_spares.$$kind $(SPARES_DIR)/dtlb.$$kind; \
 	done
 
-.PHONY: spares
+.PHONY: spares spares-signoff-run
 spares: $(STAMPS)/7_spares
+
+spares-signoff-run: spares
+	signoff run signoff/dtlb-1ghz-spares.toml -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/dtlb-1ghz-spares \
+	  > $(BUILD_DIR)/signoff-spares.log 2>&1; echo $$? > $(BUILD_DIR)/signoff-spares.status
+	tail -n 60 $(BUILD_DIR)/signoff-spares.log
+	$(MAKE) --no-print-directory spare-check; checks=$$?; \
+	test "$$(cat $(BUILD_DIR)/signoff-spares.status)" = 0 && test $$checks = 0
 
 # SPARE CHECK
 # Every unused spare has its inputs on a tie cell or, for a flop's clock, on a leaf of the core clock, and no output
@@ -560,11 +583,12 @@ spare-check-bad-input:
 # The changed revision is made on the spare-cell database by rewiring spares and existing nets, and only the nets
 # that it touched are routed again. The address decodes that it reads are found by their function first.
 SPARES_DB = $(abspath $(BASE_BUILD_DIR))/1ghz/flow/results/asap7/dtlb/base/7_spares
+ECO_SI_MARGIN ?= 40
 ECO_ADDRESS = 'u_reg_port\.access_addr\[\d\]\$$_DFFE_PP_'
 
 $(STAMPS)/8_eco: FORCE
 	@test -f $(SPARES_DB).odb || { echo "no spare-cell database at $(SPARES_DB).odb: make 1ghz-spares first"; exit 1; }
-	$(call run_stage,8_eco,$(SPARES_DB).odb $(SPARES_DB).spef $(SPARES_DB).v flow/eco_flush.tcl scripts/eco_decodes.py flow/gds_pins.py tools/spares.mk $(PLAN_SETTINGS),mkdir -p $(FLOW_RESULTS) && python3 scripts/eco_decodes.py --netlist $(SPARES_DB).v --liberty $(VT_SLOW_LIBERTY) --address $(ECO_ADDRESS) -o $(FLOW_RESULTS)/8_eco.decodes.tsv && $(call flow_eco_change,8_eco) && $(call flow_vt_gds,8_eco,eco) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/8_eco.gds && cp $(dir $(SPARES_DB))scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt,$(TOOL_VERSIONS) $(UTLB_ENTRIES))
+	$(call run_stage,8_eco,$(SPARES_DB).odb $(SPARES_DB).spef $(SPARES_DB).v flow/eco_flush.tcl scripts/eco_decodes.py flow/gds_pins.py tools/spares.mk $(PLAN_SETTINGS),mkdir -p $(FLOW_RESULTS) && python3 scripts/eco_decodes.py --netlist $(SPARES_DB).v --liberty $(VT_SLOW_LIBERTY) --address $(ECO_ADDRESS) -o $(FLOW_RESULTS)/8_eco.decodes.tsv && $(call flow_eco_change,8_eco) && $(call flow_vt_gds,8_eco,eco) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/8_eco.gds && cp $(dir $(SPARES_DB))scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt,$(TOOL_VERSIONS) $(UTLB_ENTRIES) $(ECO_SI_MARGIN))
 	@mkdir -p $(FINAL_DIR)
 	@for kind in def gds; do \
 	  cmp -s $(FLOW_RESULTS)/8_eco.$$kind $(FINAL_DIR)/dtlb.$$kind || cp $(FLOW_RESULTS)/8_eco.$$kind $(FINAL_DIR)/dtlb.$$kind; \
@@ -644,12 +668,21 @@ picture: $(STAMPS)/$(LAYOUT_END)
 # SIGN-OFF
 # Rebuilds the layouts to GDS and the views from this checkout, then runs the sign-off command and the own checks.
 # The own checks run even when the sign-off fails, so that every miss is seen; the target fails if either did.
-# The base revision's layout comes first, because the final and 1 GHz revisions start from its routed DEF. Then the
-# released revisions are signed off one after the other, beside the 1 GHz revision, two sign-offs at a time.
-.PHONY: signoff signoff-released
+# The layouts are built first, one after the other: the base revision's, because the final and 1 GHz revisions
+# start from its routed DEF, then theirs, the spare cells and the change on them. Then three sign-offs run at a
+# time: the base and final revisions one after the other, the 1 GHz revision, and the spare-cell database followed
+# by the changed revision.
+.PHONY: signoff signoff-released signoff-spares-eco
 signoff:
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-released 1ghz-signoff-run
+	$(MAKE) --no-print-directory final-gds
+	$(MAKE) --no-print-directory eco-gds
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse signoff-released 1ghz-signoff-run signoff-spares-eco
+
+signoff-spares-eco:
+	$(MAKE) --no-print-directory 1ghz-spares-signoff-run; spares=$$?; \
+	$(MAKE) --no-print-directory eco-signoff-run; eco=$$?; \
+	test $$spares = 0 && test $$eco = 0
 
 signoff-released:
 	$(MAKE) --no-print-directory signoff-run; base=$$?; \

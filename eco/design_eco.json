@@ -59,8 +59,8 @@
       "+test=new_pages,fill_race",
       "+test=walk_cache,nested_walk",
       "+test=maint_race,maint_ops",
-      "+test=core_reset_walks",
-      "+test=reg_resets",
+      "+test=core_reset_walks,flush_change,flush_keep,flush_window,flush_sweep,revision",
+      "+test=reg_resets,flush_refill,flush_resets",
       "+test=faults,registers",
       "+test=random",
       "+test=va_range,walk_cache_context,table_permissions",

@@ -119,7 +119,8 @@ global_route -start_incremental
 # FLUSH REGISTER
 # wcumissforce changes when its register's next state differs from its state. The register has only QN, so the
 # XOR of D and QN is low in the cycle of a change. Its inverse is registered in a spare flop, whose QN (keep) runs
-# to the micro-TLB and is low for one cycle after the change.
+# to the micro-TLB and is low for one cycle after the change. The spare flop is on no scan chain, so scan_mode
+# holds it at 0, or it would clear the valid bits in a capture cycle after any shift.
 set memctl [find_inst {u_regs.memctl_wc_miss_force$_SDFFE_PP0P_}]
 lassign [centre $memctl] mx my
 set compare [take_spare XOR2x1 $mx $my]
@@ -129,11 +130,12 @@ set keep_next [new_net eco_keep_next]
 join_pin $compare Y $keep_next
 record $compare "keep_next, D xor QN of memctl_wc_miss_force"
 lassign [centre $compare] cx cy
-set invert [take_spare INVx2 $cx $cy]
+set invert [take_spare NOR2x1 $cx $cy]
 join_pin $invert A $keep_next
+join_pin $invert B [find_net scan_mode]
 set flush_next [new_net eco_flush_next]
 join_pin $invert Y $flush_next
-record $invert "flush_next, D of the flush register"
+record $invert "flush_next, D of the flush register, low in scan mode"
 set pending [take_spare DFFHQNx1 $cx $cy]
 join_pin $pending D $flush_next
 set keep [new_net eco_keep]
@@ -170,32 +172,95 @@ set scan_enable [[[lindex $valid_flops 0] findITerm SE] getNet]
 
 # SI GATES
 # The SI net of a valid flop also carries function where the previous flop in the chain feeds logic. Its AND gate
-# then goes next to that net's driver, so that the net gains no more than a short stub, and the most critical
+# then goes next to that net's other pins, so that the net gains no more than a short stub, and the most critical
 # drivers choose first. An SI net of its own is cut at the flop.
+proc take_spare_near {kinds points} {
+  set best {}
+  dict for {name kind} $::unused {
+    set rank [lsearch $kinds $kind]
+    if {$rank < 0} {
+      continue
+    }
+    lassign [centre [$::block findInst $name]] sx sy
+    set distance 1e12
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {min($distance, abs($sx - $x) + abs($sy - $y))}]
+    }
+    if {$best eq "" || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && $rank < [lindex $best 2])} {
+      set best [list $distance $name $rank]
+    }
+  }
+  if {$best eq ""} {
+    error "no spare of $kinds left"
+  }
+  dict unset ::unused [lindex $best 1]
+  return [$::block findInst [lindex $best 1]]
+}
+
+proc pin_slack {iterm} {
+  set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin slack_max]
+}
+
+# Where the driver itself is critical, an inverter on the net whose output has slack is tapped instead, through a
+# NOR with block (the inverse of pass).
+set margin $::env(ECO_SI_MARGIN)
 set jobs {}
 foreach flop $valid_flops {
   set chain [[$flop findITerm SI] getNet]
   set source [$chain getFirstOutput]
+  set points {}
+  set tap {}
+  foreach iterm [$chain getITerms] {
+    if {[$iterm getInst] eq $flop} {
+      continue
+    }
+    lappend points [centre [$iterm getInst]]
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]]} {
+      set inverter_out [$load findITerm Y]
+      set slack [pin_slack $inverter_out]
+      if {$slack ne "INF" && $slack >= $margin && ($tap eq "" || $slack > [lindex $tap 0])} {
+        set tap [list $slack [$inverter_out getNet] [centre $load]]
+      }
+    }
+  }
   if {$source eq "NULL" || [llength [$chain getITerms]] <= 2} {
-    lappend jobs [list 1e9 $flop $chain $flop]
+    lappend jobs [list 1e9 $flop $chain [list [centre $flop]] {}]
   } else {
-    set pin [get_pins "[string map {\\ {}} [[$source getInst] getName]]/[[$source getMTerm] getName]"]
-    lappend jobs [list [get_property $pin slack_max] $flop $chain [$source getInst]]
+    set slack [pin_slack $source]
+    lappend jobs [list $slack $flop $chain $points [expr {$slack < $margin ? $tap : {}}]]
   }
 }
 set data_pin {AND2x2 A OA21x2 A1 AO21x1 A1}
 set pass_pin {AND2x2 B OA21x2 B AO21x1 A2}
 set si_gates {}
+set nor_gates {}
 foreach job [lsort -real -index 0 $jobs] {
-  lassign $job slack flop chain anchor
-  set gate [take_spare {AND2x2 OA21x2 AO21x1} {*}[centre $anchor]]
-  regexp {^spare_[0-9]+_[0-9]+_(.*)$} [$gate getName] -> kind
-  join_pin $gate [dict get $data_pin $kind] $chain
-  set scan_in [new_net eco_scan_in_[llength $si_gates]]
+  lassign $job slack flop chain points tap
+  set scan_in [new_net eco_scan_in_[expr {[llength $si_gates] + [llength $nor_gates]}]]
+  if {$tap ne ""} {
+    lassign $tap tap_slack inverted tap_point
+    set gate [take_spare_near {NOR2x1 AOI21x1} [list $tap_point]]
+    if {[string match NOR2x1* [[$gate getMaster] getName]]} {
+      join_pin $gate A $inverted
+      lappend nor_gates [list $gate B]
+    } else {
+      join_pin $gate A1 $inverted
+      join_pin $gate A2 $inverted
+      lappend nor_gates [list $gate B]
+    }
+    record $gate "SI of [$flop getName], from the inverse [$inverted getName] ([format %.1f $tap_slack] ps), driver slack [format %.1f $slack] ps"
+  } else {
+    set gate [take_spare_near {AND2x2 OA21x2 AO21x1} $points]
+    regexp {^spare_[0-9]+_[0-9]+_(.*)$} [$gate getName] -> kind
+    join_pin $gate [dict get $data_pin $kind] $chain
+    lappend si_gates [list $gate $kind $flop]
+    record $gate "SI of [$flop getName], driver slack [expr {$slack >= 1e9 ? "-" : [format %.1f $slack]}] ps"
+  }
   join_pin $gate Y $scan_in
   join_pin $flop SI $scan_in
-  lappend si_gates [list $gate $kind $flop]
-  record $gate "SI of [$flop getName], driver slack [expr {$slack >= 1e9 ? "-" : [format %.1f $slack]}] ps"
 }
 
 # SELECT AND PASS
@@ -230,6 +295,23 @@ record $shift_or_keep "pass for SI, scan_en or keep"
 foreach entry $si_gates {
   lassign $entry gate kind flop
   join_pin $gate [dict get $pass_pin $kind] $pass
+}
+if {[llength $nor_gates]} {
+  set blocker [take_spare {NOR2x1 AOI21x1} $vx $vy]
+  if {[string match NOR2x1* [[$blocker getMaster] getName]]} {
+    join_pin $blocker A $scan_enable
+    join_pin $blocker B $keep_trunk
+  } else {
+    join_pin $blocker A1 $keep_trunk
+    join_pin $blocker A2 $keep_trunk
+    join_pin $blocker B $scan_enable
+  }
+  set scan_block [new_net eco_scan_block]
+  join_pin $blocker Y $scan_block
+  record $blocker "block for the NOR taps, neither scan_en nor keep"
+  foreach entry $nor_gates {
+    join_pin {*}$entry $scan_block
+  }
 }
 
 # REVISION

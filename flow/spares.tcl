@@ -303,39 +303,46 @@ report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
 
 # SETUP REPAIR
-# Where the new wires took paths below the target, the logic cells on them go back to a faster flavour of the same
-# footprint, worst paths first. Flops, clock gates and synchronizers keep theirs.
+# Where the new wires took paths below the target, the slowest logic cell of each such path goes to a faster
+# flavour of the same footprint, RVT to LVT before LVT to SLVT, and the paths are timed again. Flops, clock gates
+# and synchronizers keep theirs.
 set target $::env(SPARES_SETUP_TARGET)
 set speedups {}
-for {set round 0} {$round < 100 && [sta::worst_slack -max] < $target} {incr round} {
-  set swapped 0
+for {set round 0} {$round < 400 && [sta::worst_slack -max] < $target} {incr round} {
+  set chosen {}
   foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 20 -endpoint_path_count 1] {
+    set best {}
+    set previous ""
     foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} {
-        continue
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output" && $previous ne ""} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(SDF|DFF|ICG|TIE)} $master] && ![regexp {_sync\.} [get_full_name $cell]] &&
+            [regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+          set twin "${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]"
+          set rank [expr {($flavour eq "R" ? 1000 : 0) + $arrival - $previous}]
+          if {[get_lib_cells -quiet $twin] ne "" && ($best eq "" || $rank > [lindex $best 0])} {
+            set best [list $rank $cell $master $twin]
+          }
+        }
       }
-      set master [get_property $cell ref_name]
-      if {[regexp {^(SDF|DFF|ICG|TIE)} $master] || [regexp {_sync\.} [get_full_name $cell]]} {
-        continue
-      }
-      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
-        continue
-      }
-      set twin "${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]"
-      set lib_cell [get_lib_cells -quiet $twin]
-      if {$lib_cell eq ""} {
-        continue
-      }
-      replace_cell $cell $lib_cell
-      lappend speedups [list [get_full_name $cell] $master $twin]
-      incr swapped
+      set previous $arrival
+    }
+    if {$best ne "" && ![dict exists $chosen [get_full_name [lindex $best 1]]]} {
+      dict set chosen [get_full_name [lindex $best 1]] [lrange $best 1 end]
     }
   }
-  puts [format "setup repair round %d: %d swaps, worst setup %.2f ps" $round $swapped [sta::worst_slack -max]]
-  if {$swapped == 0} {
+  if {[dict size $chosen] == 0} {
     break
   }
+  dict for {name entry} $chosen {
+    lassign $entry cell master twin
+    replace_cell $cell [get_lib_cells $twin]
+    lappend speedups [list $name $master $twin]
+  }
+  puts [format "setup repair round %d: %d swaps, worst setup %.2f ps" $round [dict size $chosen] [sta::worst_slack -max]]
 }
 set speedup_file [open $output.speedups.tsv w]
 puts $speedup_file "instance\tbefore\tafter"
