@@ -26,3 +26,8 @@ flow_netlist = $(VT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LO
   STAGE_DB=$(FLOW_RESULTS)/$(1).odb STAGE_NETLIST=$(FLOW_RESULTS)/$(1).v
 EQUIVALENCE_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(VT_SLOW_LIBERTY) $(MACRO_LIBERTY),'$(lib)')))
 endif
+
+# Slack of the nets that the change touched, one corner a session. Arguments: corner and output file.
+flow_eco_paths = $(VT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_$(1) \
+  PATHS_DB=$(FLOW_RESULTS)/8_eco.odb PATHS_SPEF=$(FLOW_RESULTS)/8_eco.spef PATHS_NETS=$(FLOW_RESULTS)/8_eco.nets.tsv \
+  PATHS_LIBERTY='$(LEAKAGE_LIBERTY_$(1))' PATHS_OUTPUT=$(2)
