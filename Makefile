@@ -324,7 +324,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BASE_BUILD_DIR=$(BUILD_
 FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order views-check flow-checks check \
   equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture \
   properties properties-bad-input properties-planted congestion-map timing-classes leakage-report vt-recovery vt-swap-check \
-  spares spare-check spare-check-bad-input spares-signoff-run
+  spares spare-check spare-check-bad-input spares-signoff-run eco-path-report
 .PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
   $(addprefix final-,$(FINAL_GOALS))
 
@@ -415,7 +415,7 @@ $(addprefix 1ghz-,$(FINAL_GOALS)): 1ghz-%:
 # database up to date.
 ECO_MAKE = $(MAKE) --no-print-directory REVISION=eco BASE_BUILD_DIR=$(BUILD_DIR)
 ECO_LAYOUT_GOALS = final views pin-order views-check signoff-checks scan-sim xsim check-targets compare signoff-run \
-  picture leakage-report spare-check equivalence
+  picture leakage-report spare-check equivalence eco-path-report
 .PHONY: $(addprefix eco-,$(FINAL_GOALS) gds)
 $(addprefix eco-,$(FINAL_GOALS) gds): eco-%:
 	$(if $(filter $*,$(ECO_LAYOUT_GOALS) gds),$(GRADE_MAKE) sources && $(GRADE_MAKE) spares)
@@ -593,6 +593,24 @@ $(STAMPS)/8_eco: FORCE
 	@for kind in def gds; do \
 	  cmp -s $(FLOW_RESULTS)/8_eco.$$kind $(FINAL_DIR)/dtlb.$$kind || cp $(FLOW_RESULTS)/8_eco.$$kind $(FINAL_DIR)/dtlb.$$kind; \
 	done
+
+# CHANGED PATHS
+# Setup and hold slack at SS, TT and FF of the nets that the metal-only change touched, in one table.
+ECO_PATHS_DIR = $(BUILD_DIR)/eco_paths
+
+.PHONY: eco-path-report
+eco-path-report: $(STAMPS)/8_eco
+	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
+	@for corner in SS TT FF; do \
+	  $(MAKE) --no-print-directory eco-path-corner ECO_PATHS_CORNER=$$corner > $(ECO_PATHS_DIR)/$$corner.log 2>&1 || \
+	    { tail -n 20 $(ECO_PATHS_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/eco_path_table.py --nets $(FLOW_RESULTS)/8_eco.nets.tsv \
+	  $(foreach corner,SS TT FF,$(corner)=$(ECO_PATHS_DIR)/$(corner).tsv) | tee $(ECO_PATHS_DIR)/paths.txt
+
+.PHONY: eco-path-corner
+eco-path-corner:
+	$(call flow_eco_paths,$(ECO_PATHS_CORNER),$(abspath $(ECO_PATHS_DIR))/$(ECO_PATHS_CORNER).tsv)
 
 ifeq ($(REVISION),1ghz)
 VIEW_LEAKAGE = 1

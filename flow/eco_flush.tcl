@@ -119,8 +119,8 @@ global_route -start_incremental
 # FLUSH REGISTER
 # wcumissforce changes when its register's next state differs from its state. The register has only QN, so the
 # XOR of D and QN is low in the cycle of a change. Its inverse is registered in a spare flop, whose QN (keep) runs
-# to the micro-TLB and is low for one cycle after the change. The spare flop is on no scan chain, so scan_mode
-# holds it at 0, or it would clear the valid bits in a capture cycle after any shift.
+# to the micro-TLB and is low for one cycle after the change. The spare flop is on no scan chain, so scan_en holds
+# its input at 0: it then holds 0 after every shift, and does not clear the valid bits in the capture cycle.
 set memctl [find_inst {u_regs.memctl_wc_miss_force$_SDFFE_PP0P_}]
 lassign [centre $memctl] mx my
 set compare [take_spare XOR2x1 $mx $my]
@@ -132,10 +132,10 @@ record $compare "keep_next, D xor QN of memctl_wc_miss_force"
 lassign [centre $compare] cx cy
 set invert [take_spare NOR2x1 $cx $cy]
 join_pin $invert A $keep_next
-join_pin $invert B [find_net scan_mode]
+join_pin $invert B [[$memctl findITerm SE] getNet]
 set flush_next [new_net eco_flush_next]
 join_pin $invert Y $flush_next
-record $invert "flush_next, D of the flush register, low in scan mode"
+record $invert "flush_next, D of the flush register, low while scan_en is high"
 set pending [take_spare DFFHQNx1 $cx $cy]
 join_pin $pending D $flush_next
 set keep [new_net eco_keep]
@@ -345,12 +345,9 @@ join_pin $bit16 D $revision
 record $merge "core_rdata\[16\] next state with the revision bit"
 
 # ROUTING
-# Only the nets whose pins changed lose their wires and are routed again.
-foreach net [dict values $::touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# The nets whose pins changed keep their wires, and the router joins their new pins and clears what now shorts to
+# a pin of another net. Destroying and routing them whole moved their neighbours as well, and took paths nearby
+# 3 to 10 ps below the target (runs eco-14 and eco-15).
 puts "[dict size $::touched] nets to route, [llength $::uses] spares used, [dict size $::unused] left"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
