@@ -239,3 +239,150 @@ One fault was shown.
        its main-TLB lookup keeps its port from counting as drained, so
        the commit still follows that lookup.
      - Bench test regime_write_sweep
+
+Review of revision 0x0101 and the spare cells
+---------------------------------------------
+
+The specification of revision 0x0101, its RTL patch, the spare-cell stage
+and the metal-only change were read against the database of the change,
+and the cases of the flush were worked through: a change each way and a
+write without change, lookups on each port around the write, a refill in
+the cycle of the flush and after it, both halves of the micro-TLB, a
+maintenance sweep, both resets, diagnostic reads, and scan shift and
+capture. The Liberty functions of the edited cones were evaluated for
+the valid bits, the flush register and read data bit 16. Seven faults
+were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A pattern is shifted in that leaves the wcumissforce scan flop
+       holding a value that differs from its D input in the last shift
+       cycle. The flush register is a spare flop outside the chains, so
+       it loads 1 at that edge. In the capture cycle ``scan_en`` is low,
+       SE of all 20 valid flops is high through the new OR2, and SI is
+       gated to 0, so every valid flop captures 0 instead of its next
+       state and the unload miscompares. Patterns made from the changed
+       netlist see that flop as uncontrolled and lose the valid bits'
+       next-state logic (refill write, invalidation, error and overlap
+       drop). A second capture pulse fails in the same way whenever the
+       first one changed wcumissforce.
+     - Major
+     - Fixed. A spare NOR2 with ``scan_en`` on its second input takes
+       the inverter's place, so the flush register loads
+       NOR(keep_next, scan_en) and holds 0 after every shift, and the
+       first capture cycle finds no flush pending. ``scan_en`` is taken
+       from the wcumissforce flop's own SE net, next to the register,
+       where ``scan_mode`` would have needed a new net of about 200 um
+       from its pin. The RTL patch gates the flush with ``scan_en`` to
+       match, and the specification's scan bullet says so.
+     - Sign-off equiv and rtl of the changed revision, and the scan
+       shift through all eight chains on its netlist. A capture
+       simulation was not run and stays open
+   * - E2
+     - Nothing had shown the edited netlist equal to the patched RTL.
+       The project's own equivalence run on the 8_eco netlist ended
+       INCONCLUSIVE after 847 s, with no relation found between the
+       registers and 39,551 compare points undecided, and its report
+       asks for the reset state. A wrong polarity on one SI gate or
+       decode net would reach the masks unseen.
+     - Major
+     - The sign-off's equiv check proves the netlist of the routed DEF
+       against ``files.synth``, which for the changed revision is its
+       RTL synthesized again, and its rtl check holds the same netlist
+       to the RTL. The project's own run is made on placed netlists in
+       CI, and on a routed one it stays inconclusive (listed as open).
+       The cones were also evaluated by hand: each valid flop's D is 0
+       under core reset, so SI at 0 clears the entry, the flush
+       register's D follows MEMCTL's next state at 0x03 only, and bit 16
+       of the read data is 1 for reads of 0x00 alone.
+     - Sign-off equiv and rtl of the changed revision
+   * - E3
+     - After the spare cells went in, the flow's timer gave +21.90 ps of
+       worst setup slack at SS, which is above the +20 ps kept after the
+       leakage recovery and close to the released +22.9 ps. The repair
+       still swapped every cell on every path below its 25 ps target, 238
+       RVT cells to LVT and 1,288 LVT cells to SLVT in nine rounds, for
+       3.1 ps. SLVT cells rose from 822 to 2,110, and the standard-cell
+       leakage, summed from the SS Liberty's state averages, from 260 to
+       315 uW (+21%, an estimate), in a block that is placed in each of
+       the 64 cores.
+     - Major
+     - Fixed. The loss was traced to the spare flops' clock pins, which
+       make their leaves later. The repair now swaps only the slowest
+       cell of each failing path, RVT to LVT before LVT to SLVT, and
+       made 211 swaps. The target stays at +25 ps in the flow's timing,
+       the guard plus the difference to the sign-off's extraction.
+     - The leakage report on the spare-cell database against 6_vt, and
+       the sign-off of the spare-cell database
+   * - E4
+     - ERRMEM.utlbperrforce is set. A port 0 miss to page P refills
+       entry 5 at edge W, the edge at which a MEMCTL write changes
+       wcumissforce, so entry 5 holds inverted parity and is valid until
+       W + 1. Port 1 presents a request to P in the cycle before edge W,
+       so its compare runs between W and W + 1 and hits entry 5. The
+       parity error is logged in ERRMEM and ERRINFO and the request is
+       replayed, although the specification says that a lost refill
+       shows no parity error and that this compare sees the entries of
+       before.
+     - Minor
+     - Fixed in the specification: a refill at edge W can still be hit,
+       with any forced parity error, by the compare in the cycle after
+       it, and only from edge W + 1 on is a lost refill never seen. The
+       RTL stays as it is, because blocking the refill at W would need
+       the flush a cycle earlier, on a late path.
+     - Bench test flush_refill, which accepts either outcome for that
+       one compare and checks the bit cleared
+   * - E5
+     - Page P was translated once and is held in the main TLB. Software
+       then sets wcumissforce to run its walks without the walk cache.
+       The flush empties the micro-TLB, and the next lookup to P misses
+       it, hits the main TLB and is answered without a descriptor read.
+       A walk that probed the walk cache with the old setting and was in
+       flight at the write also refills the micro-TLB after W + 1 and is
+       kept. The specification's reason for the change, that software
+       relies on the flush to make every later translation walk again
+       with the new setting, does not hold, and the reference register
+       promises only the micro-TLB flush.
+     - Minor
+     - Fixed in the specification and the integration notes: the flush
+       removes only the micro-TLB's translations, and software that
+       needs walks with the new setting follows the write with an
+       invalidate-all operation and waits for ``mt_done``.
+     - Bench test flush_change, which expects each flushed page to be
+       answered from the main TLB with no descriptor read
+   * - E6
+     - Every spare flop is a DFFHQNx1 outside the scan chains, without
+       reset, one per cluster. Any later change that takes one adds a
+       register that the tester can neither load nor observe, as E1
+       shows. After this change 7 spare flops and 12 AND-type cells
+       (AND2, AO21, OA21) are left within 40 um of the micro-TLB valid
+       flops, so a change that needs a state bit per entry cannot be
+       made in metal, and one that needs a gate per entry would have to
+       use NAND, NOR and inverter pairs.
+     - Minor
+     - None in this revision, because the mix is in the base layers.
+       Listed as open: the next base-layer spin places scan-flop spares
+       stitched into the chains, and more spares along the west strip.
+     - ``scripts/check_spares.py``, which reports the count and reach of
+       each kind that is left
+   * - E7
+     - The specification calls revision 0x0101 the final revision with
+       one change and gives it the final revision's timing, whose core
+       clock is 900 MHz. The change is made only on the 1 GHz part's
+       spare-cell layout, closed at 1.000 ns. The 900 MHz part of release
+       1.0 has no spare cells and keeps reading 0x0100 without the
+       flush, and integration cannot tell from the specification which
+       parts flush.
+     - Minor
+     - Fixed in the specification: revision 0x0101 is the 1 GHz part
+       with this metal-only change, and every earlier part reads 0x0100.
+     - Bench test revision, on the RTL and on the changed netlist
+       (gate-level bench)

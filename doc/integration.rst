@@ -255,6 +255,30 @@ keeps at least +20 ps for the same reason, and for the macros'
 typical-only view. The macros' typical-only view makes power and IR drop
 estimates here too.
 
+Revision 0x0101
+---------------
+
+Revision 0x0101 is the 1 GHz part with a change made in metal only on a
+database whose base layers hold spare cells (interface specification,
+Revision 0x0101). What changes for software:
+
+* A MEMCTL high-half write that changes wcumissforce flushes the
+  micro-TLB, as AP_CVMMEMCTL0_EL1 describes. The main TLB and the walk
+  cache keep their entries, so software that needs later translations to
+  walk again with the new setting follows the write with an
+  invalidate-all operation and waits for ``mt_done``.
+* ID.revision reads 0x0101, and 0x0100 on every earlier part. Software
+  that must tell the parts apart reads it.
+
+For integration nothing changes: the LEF abstract, the pins, the pin
+order, the outline and the macro placement are those of release 1.2, and
+the ports' budgets and the SDC are the same. ``make eco-views`` writes
+the views into ``build/eco/views/`` and ``make eco-views-check`` reads
+them back. The base layers are those of the spare-cell database, which
+differs from release 1.2 by 576 spare cells in sites that held fill and
+by 211 cells in a faster flavour of the same footprint. Only metal and
+vias differ between that database and revision 0x0101.
+
 Functional limits
 -----------------
 

@@ -1085,14 +1085,20 @@ points only:
 Revision 0x0101
 ---------------
 
-Revision 0x0101 is the final revision with one change, made after its
-layout was fixed: a change of MEMCTL.wcumissforce flushes the micro-TLB,
-as the description of that bit in AP_CVMMEMCTL0_EL1 of the Cavium BDK AP
-system-register definitions says. Software written for that register
-relies on the flush to make every later translation walk again with the
-new setting. Ports, pins, timing and all else are those of the final
-revision above. ID.revision reads 0x0101, where the final revision and
-the base revision read 0x0100.
+Revision 0x0101 is the 1 GHz part of the final revision with one change,
+made in metal only after its base layers were fixed: a change of
+MEMCTL.wcumissforce flushes the micro-TLB, as the description of that bit
+in AP_CVMMEMCTL0_EL1 of the Cavium BDK AP system-register definitions
+says. Ports, pins, timing and all else are those of the final revision
+above, at the 1 GHz part's clock. ID.revision reads 0x0101, where every
+earlier part reads 0x0100.
+
+The flush removes only the micro-TLB's translations. The main TLB and
+the walk cache keep theirs, and walks in flight finish and refill as
+usual, so later lookups are answered from the main TLB where it holds
+the page. Software that needs every later translation to walk again with
+the new setting follows the write with an invalidate-all operation and
+waits for its ``mt_done``.
 
 Micro-TLB flush
 ~~~~~~~~~~~~~~~
@@ -1107,8 +1113,8 @@ Micro-TLB flush
   changes of utlbentriesm1 or tlbiall invalidate nothing.
 * A micro-TLB compare (P0 of a lookup) in the cycle that edge W + 1
   begins or later finds no entry written at or before edge W + 1. The
-  compare in the cycle between edges W and W + 1 still sees the entries of
-  before. Both edges come before ``rg_ack`` rises, so a lookup presented
+  compare in the cycle between edges W and W + 1 sees the entries as they
+  stand then, one written by a refill at edge W included. Both edges come before ``rg_ack`` rises, so a lookup presented
   after ``rg_ack`` rises hits only on an entry that a refill wrote after
   edge W + 1. A lookup presented before ``rg_req`` rises is compared
   before edge W, because the request crosses a two-flop synchronizer
@@ -1119,8 +1125,10 @@ Micro-TLB flush
   entry is invalid from edge W + 1 on. Its translation still gives the
   final answer of each request that waits for it, by replay. Refills at
   later edges write as usual. A lost refill still counts as a micro-TLB
-  write for ERRMEM.utlbperrforce: the bit is cleared, and no parity
-  error is seen from it.
+  write for ERRMEM.utlbperrforce, so the bit is cleared. A compare in the
+  cycle between edges W and W + 1 can still hit the entry of a refill
+  written at edge W and log its parity error. From edge W + 1 on no
+  parity error is seen from a lost refill.
 * Lookups, replays, main-TLB lookups and walks in flight carry on to
   their final answers and are not restarted. Each walk-cache probe uses
   the value of wcumissforce in the cycle of the probe, as before.
@@ -1137,5 +1145,6 @@ Micro-TLB flush
   bit 41 is 1. A register-port reset lets an access in flight be
   performed once or not at all, so the flush happens once with the
   write or not at all.
-* While ``scan_en`` is high the micro-TLB's valid bits are loaded from
-  the scan chains, and no flush takes place.
+* While ``scan_en`` is high no flush takes place, so the valid bits
+  shift as in the final revision, and a capture cycle that follows a
+  shift finds no flush pending.

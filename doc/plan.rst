@@ -356,6 +356,70 @@ add about 7,000 cells in layout. The counts of each run are in runs/.
 The design is one flat level, so no flat timing across levels is needed
 and the IR-drop limit is not shared out.
 
+Spare cells
+-----------
+
+The 1 GHz part's routed database gets spare cells in its base layers, so
+that a late functional change can be made in metal only. A change in this
+block mostly gates or sets one bit of state per entry of an array (the
+micro-TLB's 20 entries, the replay queues, the walk contexts), adds a
+decode or a compare, or delays a signal by a cycle. The mix therefore
+leans on two-input AND and OR functions, with the complex gates whose
+spare inputs stay tied low to leave an AND or an OR, and it holds one flop
+per cluster.
+
+Each cluster holds the 16 cells below, all LVT, the flavour of the
+block's critical paths, so that a spare put into such a path is no slower
+than the cells around it. SLVT would leak several times as much in 576
+cells that mostly stay idle, and RVT would make a spare the slowest cell
+of any near-critical path it joins.
+
+==============  =========  ======  ====================================================
+Cell            A cluster  Total   Use
+==============  =========  ======  ====================================================
+INVx2           2          72      Inversions, a local driver
+BUFx4           1          36      Long nets, load splitting, hold
+NAND2x1         1          36      Decodes
+NOR2x1          1          36      Decodes, a gate held low in test mode
+AND2x2          2          72      Gating one bit
+OR2x2           1          36      Setting one bit, merging a request
+AOI21x1         1          36      Gating with an inverted output, a NOR with A1 = A2
+OAI21x1         1          36      Setting with an inverted output
+AO21x1          1          36      An AND with B tied, an OR with A1 = A2
+OA21x2          2          72      An AND with A2 tied, a gated OR
+XOR2x1          1          36      Compares, parity, a change of a register
+DFFHQNx1        1          36      A cycle of delay, one bit of state
+TIELOx1         1          36      The cluster's tie-offs
+Total           16         576     0.95% of the 60,347 other cells
+==============  =========  ======  ====================================================
+
+The rule places one cluster for each part of about 1,676 logic cells. The
+logic is cut in two along the longer side of its bounding box, at the
+point that shares the clusters out in proportion, until each part holds
+one cluster, and the cluster goes to the median point of its part. The
+clusters therefore follow the density of the logic: a cluster's nearest
+neighbour is 10.6 to 37.3 um away (22.0 um median, Manhattan). A cluster's cells take the free sites
+nearest to its centre, widest first, within twelve rows. Fill gives way
+to a spare, and no other cell moves. No spare goes into a placement
+blockage (the crossing boxes and the soft channel blockages) or within
+the 2 um macro halo.
+
+Every input hangs on the cluster's tie cell, and no output is on a net.
+A spare flop's clock pin is joined to a leaf of the core clock instead,
+one spare on a leaf, next to that leaf's sink nearest to the cluster:
+the sign-off's constraint check counts a register with a tied clock as
+unclocked, and a change can use the flop without routing a clock to it.
+Its D input is tied, so it launches and captures nothing. The added pin
+and wire make its leaf a little later, which cost up to 3 ps of setup
+on paths launched there, and the stage's setup repair recovers it (run
+spares-5). The spare flops are on no scan chain and have no reset.
+
+The largest distance from any of the 9,461 registers to the nearest
+spare of each kind is about 40 um (39.5 um for INVx2, 41.7 um for
+NAND2x1), and 49.1 um for the flop. ``make 1ghz-spare-check`` gives the
+table, and run spares-5 in runs/eco.rst gives its figures after
+placement.
+
 Model checking
 --------------
 
