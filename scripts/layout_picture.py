@@ -18,6 +18,7 @@ UNITS = {
     "walk cache": 0xa6d96a,
     "maintenance": 0x8a5cc2,
     "registers": 0xe377c2,
+    "spare cells": 0x000000,
     "other": 0xb4b4b4,
 }
 PATTERNS = [
@@ -30,6 +31,7 @@ PATTERNS = [
     ("u_maint.*", "maintenance"),
     ("u_regs.*", "registers"),
     ("u_reg_port.*", "registers"),
+    ("spare_*", "spare cells"),
 ]
 PORTS = [
     ("lk0_*", "port 0 lookup"),
