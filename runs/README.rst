@@ -505,6 +505,50 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,411 (60,347 routed)
      - 6,759
      - 59.6%
+   * - spares-5
+     - edadd58
+     - spare cells on leak-2's database, tie-offs routed, 211 Vt swaps
+     - +25.0
+     - 0
+     - +10.6
+     - 1 (0)
+     - 0
+     - 46,411 (60,923 routed)
+     - 6,759
+     - 59.8%
+   * - spares-signoff-2
+     - edadd58
+     - sign-off of spares-5 (placement frozen against release 1.2); record missing
+     - +26.5
+     - 0
+     - +9.9
+     - 1 (0)
+     - 0
+     - 46,411 (60,923 routed)
+     - 6,759
+     - 59.8%
+   * - eco-16
+     - b262ff7
+     - revision 0x0101 in metal only on spares-5's database
+     - +22.9
+     - 0
+     - +10.6
+     - 1 (0)
+     - 0
+     - 46,411 synthesized again (60,923 routed)
+     - 6,759
+     - 59.8%
+   * - eco-signoff-2
+     - b262ff7
+     - sign-off of eco-16 (base layers frozen), stopped after 16 checks; own checks passed
+     - +26.6
+     - 0
+     - +9.9
+     - 1 (0)
+     - 0
+     - 46,411 (60,923 routed)
+     - 6,759
+     - 59.8%
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
@@ -524,6 +568,11 @@ The leakage runs keep run 1ghz-12's placement and wires, so their overflow, cell
 hold of leak-0, leak-t and leak-2 are the recovery stage's own figures with the flow's extraction (setup at SS, hold at
 FF with ``scan_en`` free), those of leak-1, release-3, release-4 and record-4 the sign-off command's.
 
+The spare-cell and change runs keep that placement too, with the spares added (runs/eco.rst). Setup and hold of
+spares-5 and eco-16 are their stages' own figures with the flow's extraction, those of the sign-off runs the sign-off
+command's. Their synthesized cells are those of the 1 GHz synthesis; revision 0x0101's changed RTL, synthesized again
+for its ``files.synth``, differs from it by the flush and the revision bit.
+
 Records
 -------
 
@@ -540,3 +589,5 @@ Records
 - `1ghz <1ghz.rst>`_: the final revision at the 1 GHz speed grade, its failing classes, closure and sign-off.
 - `leakage <leakage.rst>`_: leakage of the 1 GHz revision at three corners, the RVT trial, and the Vt recovery on
   the routed layout.
+- `eco <eco.rst>`_: spare cells in the 1 GHz layout's base layers, and the wcumissforce flush made on them in metal
+  only (revision 0x0101), with `eco-paths.tsv <eco-paths.tsv>`_, the slack and wire length of each net it touched.

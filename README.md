@@ -14,9 +14,11 @@ was signed off first and its RTL is frozen. The final revision adds range invali
 design reviews, as one patch in `eco/`, and was handed over as release 1.0 at 900 MHz. The 1 GHz revision is the same
 final revision, RTL and bench unchanged, laid out again for a 1.000 ns core clock. It was handed over as release 1.1.
 Release 1.2 recovers its leakage on the same layout, with cells swapped to slower threshold-voltage flavours of the
-same footprint where the slack allows.
+same footprint where the slack allows. Revision 0x0101 is that layout with 576 spare cells added to its base layers
+and a late change of the specification made on them in metal only: a change of MEMCTL.wcumissforce flushes the
+micro-TLB, and ID.revision reads 0x0101.
 
-![Floorplan of the 1 GHz revision, cells coloured by unit: lookup ports and micro-TLB in the west, main-TLB ways on the south edge with the replay queues in their channels, the crossing boxes empty above the ways, walker and walk cache in the north, results in the east](doc/layout.png)
+![Floorplan of revision 0x0101, cells coloured by unit: lookup ports and micro-TLB in the west, main-TLB ways on the south edge with the replay queues in their channels, the crossing boxes empty above the ways, walker and walk cache in the north, results in the east, and the 36 spare clusters in black](doc/layout.png)
 
 ## Targets and results
 
@@ -55,6 +57,22 @@ with a 10% derate, so those figures are estimates.
 All three are signed off, the 1 GHz revision with its leakage recovered on its release 1.1 layout, and all three were
 released together as release 1.2 from one clean run of the release commit (Release 1.2 below). The 1 GHz revision
 closed at 1 GHz on its first layout, and its global-route overflow was removed at its cause (`runs/1ghz.rst`).
+Revision 0x0101 and its spare-cell database passed their sign-off checks in the build (runs spares-signoff-2 and
+eco-signoff-2; runs record-spares and record-eco sign both off again and write their record rows) and are not yet
+released: release 1.3, one clean run of every revision, has not been run.
+
+- Revision 0x0101 (`runs/eco.rst`): a stage after the leakage recovery (`make 1ghz-spares`) placed 36 clusters of 16
+  LVT spare cells, 576 cells or 0.95%, into free sites of the release 1.2 layout, spread by bisection of the logic
+  (doc/plan.rst, Spare cells), and moved no cell. Its database passed every sign-off check with the placement frozen
+  against release 1.2, and the record is written by run record-spares: setup +26.5 ps at SS, hold +9.9 ps at FF,
+  9.3 uW more leakage at SS (1.454 mW). The change (`make eco-gds`, eco/memctl_flush.patch) rewires 30 spares and
+  existing nets and routes only what it touched. It registers the flush in a spare flop and clears the 20 valid bits
+  through their scan mux, because any gate in front of their D pins missed the guard (runs eco-1 to eco-16). With
+  `base_layers` frozen against the spare-cell database it passed frozen, LVS, equiv, rtl, electrical and timing:
+  setup +26.6 ps at SS, hold +9.9 ps at FF (run eco-signoff-2, and run record-eco for the whole sign-off). Its own
+  checks passed, scan shift through the eight chains and four-state reset included. Seven new bench tests of the
+  flush and the revision field pass on the changed RTL and fail on the unchanged one, and CI runs the revision's
+  bench, coverage and mutants (16.5 min for all of CI on a clean clone, run ci-5).
 
 - Release 1.2: a stage after routing (`make 1ghz-vt-recovery`) swapped 49,625 cells to slower flavours of the same
   footprint, to +25 ps of setup at SS in the flow's timing, and the routed DEF before it is still byte-identical to
@@ -89,8 +107,19 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | Release 1.1 (1 GHz revision, tag `v1.1`) | `e4fcc0f430c5b68039e8089addb9f7ca2a9659cb` | run release-2, all three revisions and `--release` |
 | 1 GHz leakage recovery (release 1.2 candidate) | `5d29a843848a2f56e4384c0dd81e0cfc3e74b649` | run release-3 from a clean clone, with its record and three own checks failing as under Status; run leak-2 for the same layout |
 | Release 1.2 (1 GHz revision with its leakage recovered, tag `v1.2`) | `dbc91e37655b9da0ebd2533d6cafd964d3bfc28e` | run release-4, all three revisions and `--release`; record written after it by run record-4 on the same build |
+| Spare-cell database (1 GHz revision with 576 spares in its base layers) | `edadd5855adea891a9d0fee04f4936617f2fff58` | run spares-signoff-2 on run spares-5's layout (DEF md5 b2ad1781) |
+| Revision 0x0101 (the wcumissforce flush, in metal only on the spare-cell database) | `b262ff7885b4f33b4d78803d618971207dd1d77f` | run eco-signoff-2 on run eco-16's layout (DEF md5 6c1cdc98) |
 
 Open:
+
+- Release 1.3 has not been run: `make signoff` now builds and signs off the spare-cell database and revision 0x0101
+  beside the three others, but no clean clone has run it, and revision 0x0101 has no `--release` sign-off.
+- The flush register of revision 0x0101 is a spare flop on no scan chain, so scan test neither loads nor observes it,
+  and stuck-at faults on it, on the keep trunk and on the valid bits' SE select are not covered by scan. No capture
+  simulation of the changed netlist was run. The spare flops have no reset, and a later change that uses one meets
+  the same limits (doc/design_review.rst, E1 and E6).
+- The project's own equivalence job on a routed netlist (revision 0x0101's) ended inconclusive; the sign-off's equiv
+  and rtl checks prove that netlist against the changed RTL.
 
 - A 48-bit half per table base register (TCR.T0SZ or T1SZ at 16) is not served. The ports carry VA[47:0] only, which
   is enough for two 47-bit halves (T0SZ and T1SZ at 17), and a range select at the pins would need new pins, which the
@@ -169,13 +198,13 @@ OpenSTA, Verilator, KLayout, Python 3, SymbiYosys with Yosys and the Yices solve
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, at about eight threads: lock, design, and placement with its checks for all three revisions, bench and coverage for the base and final revisions, mutants for the final, the equivalence proof, the DEF comparison and the early sign-off for the final and 1 GHz revisions, the replay-queue proof with its bad input, and the bad inputs of the own checks |
+| `make ci` | the test command, at about eight threads: lock, design, and placement with its checks for all three revisions, bench and coverage for the base and final revisions and for revision 0x0101, mutants for revision 0x0101, the equivalence proof, the DEF comparison and the early sign-off for the final and 1 GHz revisions, the replay-queue proof with its bad input, and the bad inputs of the own checks |
 | `make views` | synthesis to GDS and the hand-off views, in `build/views/` (`make views-check` reads them back) |
-| `make signoff` | the three revisions from a clean checkout, each with the sign-off command and the own checks, the released ones one after the other beside the 1 GHz revision |
+| `make signoff` | every layout from a clean checkout, then each with the sign-off command and the own checks, three at a time: the base and final revisions, the 1 GHz revision, and the spare-cell database followed by revision 0x0101 |
 | `make signoff-checks` | scan shift, four-state reset and the target checks on the latest layout (`make final-signoff-checks` adds the DEF comparison, the view read-back, the bound properties and the planted faults) |
-| `make final-*`, `make 1ghz-*` | the same goals for the final revision in `build/final/` and the 1 GHz revision in `build/1ghz/`. `make 1ghz-gds` ends with the leakage recovery (`make 1ghz-vt-recovery`) and the GDS merge after it |
+| `make final-*`, `make 1ghz-*`, `make eco-*` | the same goals for the final revision in `build/final/`, the 1 GHz revision in `build/1ghz/` and revision 0x0101 in `build/eco/`. `make 1ghz-gds` ends with the leakage recovery (`make 1ghz-vt-recovery`) and the GDS merge after it, `make 1ghz-spares` adds the spare cells, and `make eco-gds` makes the metal-only change on them |
 | `make model`, `make queue-proof` | the Murphi models, and the replay-queue proof with its covers |
-| `make 1ghz-picture` | `doc/layout.png` from the 1 GHz layout (`make final-picture` draws the final revision, as in release 1.0) |
+| `make eco-picture` | `doc/layout.png` from revision 0x0101's layout (`make 1ghz-picture` and `make final-picture` draw the earlier layouts) |
 
 The goals of single checks and reports (`final-properties`, `final-properties-planted`, `final-compare`,
 `final-congestion-map`, `queue-proof-bad-input`, `1ghz-vt-swap-check`, `1ghz-leakage-report` and
