@@ -50,9 +50,8 @@ stage_db = $(FLOW_RESULTS)/$(1).odb
 # SYNTHESIS
 $(SYNTH_DIR)/files.f: FORCE
 	@mkdir -p "$$(readlink -f $(BUILD_DIR))" $(SYNTH_DIR)
-	@printf '%s\n' $(abspath $(RTL_FILES)) > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@printf '%s\n' $(abspath $(RTL_FILES)) > $@.new.$$$$ && { cmp -s $@.new.$$$$ $@ || mv $@.new.$$$$ $@; }; \
+	  rm -f $@.new.$$$$
 
 $(STAMPS)/synth: $(SYNTH_DIR)/files.f FORCE
 	$(call run_stage,synth,$(RTL_FILES) $(SYNTH_DIR)/files.f constraints/dtlb_func.sdc tools/synth.tcl tools/flow.mk,$(SYNTHESIZE),UTLB_ENTRIES=$(UTLB_ENTRIES) $(TOOL_VERSIONS))
@@ -352,8 +351,8 @@ FROZEN_FLOORPLAN = $(BUILD_DIR)/frozen/floorplan.def
 $(FROZEN_FLOORPLAN): FORCE
 	@test -f $(FROZEN_DEF) || { echo "no base layout at $(FROZEN_DEF): lay the base revision out first (make final)"; exit 1; }
 	@mkdir -p $(@D)
-	python3 scripts/def_floorplan.py --def $(FROZEN_DEF) --macros $(MACRO_MASTERS) -o $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	python3 scripts/def_floorplan.py --def $(FROZEN_DEF) --macros $(MACRO_MASTERS) -o $@.new.$$$$ && \
+	  { cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@; }
 
 frozen-floorplan: $(FROZEN_FLOORPLAN)
 
@@ -687,25 +686,18 @@ picture: $(STAMPS)/$(LAYOUT_END)
 # Rebuilds the layouts to GDS and the views from this checkout, then runs the sign-off command and the own checks.
 # The own checks run even when the sign-off fails, so that every miss is seen; the target fails if either did.
 # The layouts are built first, one after the other: the base revision's, because the final and 1 GHz revisions
-# start from its routed DEF, then theirs, the spare cells and the change on them. Then three sign-offs run at a
-# time: the base and final revisions one after the other, the 1 GHz revision, and the spare-cell database followed
-# by the changed revision.
-.PHONY: signoff signoff-released signoff-spares-eco
+# start from its routed DEF, then theirs, the spare cells and the change on them. Each takes minutes; the sign-offs
+# take an hour or more each, and up to SIGNOFF_LANES of them run at a time, the longest first: the changed
+# revision, the spare-cell database, the 1 GHz revision, then the final and base revisions. A sign-off holds 10 to
+# 17 GB while it runs, so three at a time fit a machine of 48 GB.
+SIGNOFF_LANES ?= 3
+.PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory final-gds
 	$(MAKE) --no-print-directory eco-gds
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse signoff-released 1ghz-signoff-run signoff-spares-eco
-
-signoff-spares-eco:
-	$(MAKE) --no-print-directory 1ghz-spares-signoff-run; spares=$$?; \
-	$(MAKE) --no-print-directory eco-signoff-run; eco=$$?; \
-	test $$spares = 0 && test $$eco = 0
-
-signoff-released:
-	$(MAKE) --no-print-directory signoff-run; base=$$?; \
-	$(MAKE) --no-print-directory final-signoff-run; final=$$?; \
-	test $$base = 0 && test $$final = 0
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES) --output-sync=recurse eco-signoff-run 1ghz-spares-signoff-run \
+	  1ghz-signoff-run final-signoff-run signoff-run
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OUT) > $(BUILD_DIR)/signoff.log 2>&1; echo $$? > $(BUILD_DIR)/signoff.status

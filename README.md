@@ -200,7 +200,7 @@ OpenSTA, Verilator, KLayout, Python 3, SymbiYosys with Yosys and the Yices solve
 |---|---|
 | `make ci` | the test command, at about eight threads: lock, design, and placement with its checks for all three revisions, bench and coverage for the base and final revisions and for revision 0x0101, mutants for revision 0x0101, the equivalence proof, the DEF comparison and the early sign-off for the final and 1 GHz revisions, the replay-queue proof with its bad input, and the bad inputs of the own checks |
 | `make views` | synthesis to GDS and the hand-off views, in `build/views/` (`make views-check` reads them back) |
-| `make signoff` | every layout from a clean checkout, then each with the sign-off command and the own checks, three at a time: the base and final revisions, the 1 GHz revision, and the spare-cell database followed by revision 0x0101 |
+| `make signoff` | every layout from a clean checkout, then each with the sign-off command and the own checks, up to `SIGNOFF_LANES` (3) at a time, each at `SIGNOFF_THREADS` threads, the longest first: revision 0x0101, the spare-cell database, the 1 GHz revision, the final and base revisions |
 | `make signoff-checks` | scan shift, four-state reset and the target checks on the latest layout (`make final-signoff-checks` adds the DEF comparison, the view read-back, the bound properties and the planted faults) |
 | `make final-*`, `make 1ghz-*`, `make eco-*` | the same goals for the final revision in `build/final/`, the 1 GHz revision in `build/1ghz/` and revision 0x0101 in `build/eco/`. `make 1ghz-gds` ends with the leakage recovery (`make 1ghz-vt-recovery`) and the GDS merge after it, `make 1ghz-spares` adds the spare cells, and `make eco-gds` makes the metal-only change on them |
 | `make model`, `make queue-proof` | the Murphi models, and the replay-queue proof with its covers |
