@@ -622,6 +622,9 @@ VIEW_LEAKAGE = 1
 VIEW_LIBERTY_slow = $(VT_SLOW_LIBERTY) $(MACRO_LIBERTY)
 VIEW_LIBERTY_fast = $(call vt_liberty,FF) $(MACRO_LIBERTY)
 signoff-checks: spare-check
+# The layout is made in metal only and needs no synthesis, but the sign-off holds it to the changed RTL synthesized
+# again (files.synth), so the layout goal synthesizes it too.
+final: $(STAMPS)/synth
 endif
 
 # LEAKAGE REPORT
