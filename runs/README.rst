@@ -549,14 +549,62 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,411 (60,923 routed)
      - 6,759
      - 59.8%
+   * - rebuild-1
+     - c9a9e97
+     - every layout built afresh in a new session (base, 1 GHz, recovery, spares, change); DEFs byte-identical to
+       freeze-2, 1ghz-12, leak-2, spares-5 and eco-16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as those runs
+     - n/a
+     - n/a
+   * - record-spares
+     - c9a9e97
+     - sign-off with ``--record`` of rebuild-1's spare-cell database (rows ``dtlb-1ghz-spares``)
+     - +26.5
+     - 0
+     - +9.9
+     - 1 (0)
+     - 0
+     - 46,411 (60,923 routed)
+     - 6,759
+     - 59.8%
+   * - record-eco
+     - c9a9e97
+     - sign-off with ``--record`` of rebuild-1's revision 0x0101: FAIL on size, equiv and gatesim (no resynthesized
+       netlist in the build); 17 of 18 rows written
+     - +26.6
+     - 0
+     - +9.9
+     - 1 (0)
+     - 0
+     - 46,411 (60,923 routed)
+     - 6,759
+     - 59.8%
+   * - record-eco-2
+     - fc59a24
+     - ``--record --only size,equiv,gatesim`` on the same build with the netlist synthesized (46,264 cells): 3
+       passed, the 18th row written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,264 synthesized again (60,923 routed)
+     - n/a
+     - n/a
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
 own settings at global route, and run final-4 has none (runs/route-overflow.rst). Setup and hold of the route runs are
 the flow's own single-corner reports with extracted parasitics (setup at SS, hold at FF). Those of the freeze runs are
 the sign-off command's, as are those of the final runs. runs/signoff.csv holds the figures of run freeze-2 (rows
-``dtlb``), of run final-4 (rows ``dtlb-final``) and of run record-4 (rows ``dtlb-1ghz``), written by the sign-off
-command. The final revision's utilization
+``dtlb``), of run final-4 (rows ``dtlb-final``), of run record-4 (rows ``dtlb-1ghz``), of run record-spares (rows
+``dtlb-1ghz-spares``) and of runs record-eco and record-eco-2 (rows ``dtlb-1ghz-eco``, ``synth_cells`` from the second),
+written by the sign-off command. The final revision's utilization
 counts its routed cells over the frozen core, which was sized from the base netlist.
 
 The 1 GHz runs give the first pass's overflow and, in parentheses, the edges left after the repairs' incremental

@@ -177,7 +177,12 @@ Run spares-signoff-1 (spare-cell database of run spares-4) was stopped after 18 
 listed fill as an exception, which the check refuses because it never counts fill as a moved cell. Run
 spares-signoff-2 (``make 1ghz-spares-signoff-run``, 6 threads, 1 h 31 min) signed off run spares-5's database with
 ports, pins, pin order, outline and placement frozen against release 1.2. Every check passed except record, which
-had no row yet for the new configuration, and run record-spares wrote it:
+had no row yet for the new configuration. Run record-spares (commit c9a9e97, ``signoff run
+signoff/dtlb-1ghz-spares.toml --record -j 7``, 1 h 40 min) signed the same database off again on a build made afresh
+in a later session, whose five routed DEFs were byte-identical to those of runs freeze-2, 1ghz-12, leak-2, spares-5
+and eco-16: SIGNOFF PASS, 29 checks passed, the record check not applicable while it writes, and the 18 rows
+``dtlb-1ghz-spares`` of ``runs/signoff.csv`` written. Its figures equal those of spares-signoff-2 to the last digit
+given here. Revision 0x0101's column is that of run record-eco (below):
 
 ==============================  ==================  ==================  ==================
 Figure                          Release 1.2         Spare cells         Revision 0x0101
@@ -190,8 +195,11 @@ Shift setup at SS               +710.2 ps           +710.4 ps           +710.4 p
 Cells placed                    60,347              60,923              60,923
 Utilization                     59.6%               59.8%               59.8%
 Cells added, resized, moved     n/a                 576, 211, 0         0 (base layers)
-Static IR drop, VDD             1.53%               1.53% (10.7 mV)     see below
-Power, workload run, TT         55.69 mW            55.75 mW            see below
+Static IR drop, VDD             1.53%               1.53% (10.7 mV)     1.53% (10.7 mV)
+Power, workload run, TT         55.69 mW            55.75 mW            55.75 mW
+Leakage at TT (sign-off)        1.08 mW             1.082 mW            1.082 mW
+Nets rerouted (sign-off)        n/a                 132                 121
+Clock skew, port skew at SS     25.6, 10.3 ps       18.7, 11.0 ps       18.7, 11.9 ps
 ==============================  ==================  ==================  ==================
 
 The sign-off reads setup 1.5 ps above the flow on the spare-cell database and 3.7 ps above it on the changed
