@@ -251,7 +251,8 @@ the cycle of the flush and after it, both halves of the micro-TLB, a
 maintenance sweep, both resets, diagnostic reads, and scan shift and
 capture. The Liberty functions of the edited cones were evaluated for
 the valid bits, the flush register and read data bit 16. Seven faults
-were shown.
+were shown. An eighth (E8) was found later in the clock arrivals of the
+spare-cell database's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +387,22 @@ were shown.
        with this metal-only change, and every earlier part reads 0x0100.
      - Bench test revision, on the RTL and on the changed netlist
        (gate-level bench)
+   * - E8
+     - A later change takes the spare flop of cluster 14 as a state bit
+       beside micro-TLB entry 11. Its clock pin hangs on
+       ``clknet_leaf_0_clk``, which the tree builder named as a leaf but
+       which drives four leaf buffers and five clock gates, so at SS the
+       flop is clocked at 168 ps against the 344 ps mean of the
+       registers around it. A path from it launches 176 ps early, which
+       is hold margin lost, and a path into it has 176 ps less for
+       setup. Ten of the 36 spare flops are clocked so, 91 to 176 ps
+       early (run record-spares), and the sign-off's clock skew rose
+       from 25.6 to 186.7 ps with them. The spare stage's choice of
+       nets by name does not see it, and neither does the spare check.
+     - Minor
+     - None in this revision, because the flops' clock wires are in the
+       base layers. The flop that the change uses (cluster 34) is on a
+       true leaf, 344 ps at SS. Listed as open: a change must time a
+       spare flop with its clock as routed, and the next base-layer spin
+       joins each spare flop to a net that drives registers alone.
+     - The sign-off's clock arrivals (runs/eco.rst, Sign-off)

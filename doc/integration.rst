@@ -279,6 +279,16 @@ differs from release 1.2 by 576 spare cells in sites that held fill and
 by 211 cells in a faster flavour of the same footprint. Only metal and
 vias differ between that database and revision 0x0101.
 
+The margins that the top sees are those of release 1.2 within a few
+picoseconds. At sign-off with ``--record`` (run record-eco) revision
+0x0101 gave setup +26.6 ps at SS in the functional mode, hold +9.9 ps at
+FF in both modes, a static IR drop of 1.53% (10.7 mV) and 55.75 mW on the
+workload run, 1.08 mW of it leakage at TT. Its views read back within
+5.83 ps of the netlist at SS and 2.72 ps at FF. The slow view gives
+1.454 mW of leakage; the leakage report at SS gives 1.454 mW for the
+spare-cell database against 1.445 mW for release 1.2, the spare cells'
+9 uW.
+
 Functional limits
 -----------------
 

@@ -405,14 +405,19 @@ blockage (the crossing boxes and the soft channel blockages) or within
 the 2 um macro halo.
 
 Every input hangs on the cluster's tie cell, and no output is on a net.
-A spare flop's clock pin is joined to a leaf of the core clock instead,
-one spare on a leaf, next to that leaf's sink nearest to the cluster:
+A spare flop's clock pin is joined to a net of the core clock that the
+tree builder named as a leaf, one spare on a net, next to that net's
+sink nearest to the cluster:
 the sign-off's constraint check counts a register with a tied clock as
 unclocked, and a change can use the flop without routing a clock to it.
 Its D input is tied, so it launches and captures nothing. The added pin
 and wire make its leaf a little later, which cost up to 3 ps of setup
 on paths launched there, and the stage's setup repair recovers it (run
 spares-5). The spare flops are on no scan chain and have no reset.
+Ten of those nets also drive clock gates and other leaf buffers, so ten
+spare flops are clocked 91 to 176 ps ahead of the registers' mean at SS;
+the other 26, the one that revision 0x0101 uses among them, are within
+11 ps of it (design review, E8).
 
 The largest distance from any of the 9,461 registers to the nearest
 spare of each kind is about 40 um (39.5 um for INVx2, 41.7 um for

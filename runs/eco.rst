@@ -59,6 +59,10 @@ The cells went from 822 SLVT, 17,986 LVT and 41,539 RVT to 845, 18,727 and 41,35
 cells and 36 tie cells) and the 211 swaps. Their leakage at SS splits into 7.9 uW more LVT and 1.6 uW more SLVT, less
 0.3 uW of RVT.
 
+After the change, ``make eco-leakage-report LEAKAGE_STAGE=8_eco`` (commit fc59a24, on the rebuilt database of
+run eco-16) gives 1.4541, 1.0771 and 1.0579 mW at SS, TT and FF, with the same cell counts by flavour (60,931 with
+the macros), 0.2 uW less at SS than the spare-cell database; the cause of that difference was not looked into.
+
 The metal-only change (runs eco-1 to eco-16)
 --------------------------------------------
 
@@ -199,8 +203,19 @@ Static IR drop, VDD             1.53%               1.53% (10.7 mV)     1.53% (1
 Power, workload run, TT         55.69 mW            55.75 mW            55.75 mW
 Leakage at TT (sign-off)        1.08 mW             1.082 mW            1.082 mW
 Nets rerouted (sign-off)        n/a                 132                 121
-Clock skew, port skew at SS     25.6, 10.3 ps       18.7, 11.0 ps       18.7, 11.9 ps
+Clock skew, port skew at SS     25.6, 10.3 ps       186.7, 11.0 ps      187.4, 11.9 ps
 ==============================  ==================  ==================  ==================
+
+The clock skew that the sign-off reports rose from 25.6 to 186.7 ps with the spare cells, and it comes from the spare
+flops alone. The sign-off's arrivals at SS (``timing/func/SS/sta.tsv`` of run record-spares) put 10 of the 36 spare
+flops 91 to 176 ps ahead of the clock's mean arrival of 344 ps: spare_14_0 at 168 ps, spare_20_0 at 172, spare_8_0,
+spare_21_0, spare_5_0 and spare_4_0 at 201 to 219, and spare_24_0, spare_30_0, spare_27_0 and spare_23_0 at 250 to
+253. The stage joins a spare flop to a net that the tree builder named as a leaf (``clknet_leaf_*``), but some of
+those nets drive clock gates and other leaf buffers: spare_14_0's net, ``clknet_leaf_0_clk``, feeds four leaf buffers
+and the clock gates of micro-TLB entries 6, 8, 10, 11 and 19, and the spare flop is its only register. The other 26
+arrive within 11 ps of the mean, the register ports' skew stayed at 11 ps, and an unused spare launches and captures
+nothing, so no limit moved. The flop that the change uses, spare_34_0, is one of the 26 (344 ps at SS). A later change
+that takes one of the ten must time it with its early clock; the review lists this as E8.
 
 The sign-off reads setup 1.5 ps above the flow on the spare-cell database and 3.7 ps above it on the changed
 revision. The flow's worst path there (+22.9 ps) runs from port 0's VA register to its result register; the
