@@ -596,6 +596,18 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,264 synthesized again (60,923 routed)
      - n/a
      - n/a
+   * - clocks-1ghz
+     - fc59a24
+     - ``--only clocks`` on the rebuilt 1 GHz database, to compare its clock skew with the spare-cell database's;
+       stopped after 2 h 10 min, in the timing audit, to free the machine for release 1.3: no result
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
