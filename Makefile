@@ -692,7 +692,7 @@ picture: $(STAMPS)/$(LAYOUT_END)
 # start from its routed DEF, then theirs, the spare cells and the change on them. Each takes minutes; the sign-offs
 # take an hour or more each, and up to SIGNOFF_LANES of them run at a time, the longest first: the changed
 # revision, the spare-cell database, the 1 GHz revision, then the final and base revisions. A sign-off holds 10 to
-# 17 GB while it runs, so three at a time fit a machine of 48 GB.
+# 17 GiB while it runs, so three at a time fit a machine of 47 GiB.
 SIGNOFF_LANES ?= 3
 .PHONY: signoff
 signoff:

@@ -608,6 +608,18 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - n/a
      - n/a
      - n/a
+   * - release-5
+     - f594bde
+     - clean clone, every layout rebuilt (six DEFs byte-identical), five sign-offs started with ``--release``;
+       stopped after 1 h 25 min of sign-off with 9 to 15 checks passed in each and none failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as runs freeze-2, final-4, leak-2, spares-5 and eco-16
+     - n/a
+     - n/a
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its

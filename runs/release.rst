@@ -210,3 +210,41 @@ are unchanged.
 CI now runs its parts side by side at about eight threads, and every check of CI still runs in it. It passed in 884 s
 (14.7 min) when commit dbc91e3 landed, and in 968 s (16.1 min) on a clean clone of commit 33c2baa with the machine
 otherwise idle.
+
+Release 1.3 (not released)
+--------------------------
+
+Release 1.3 is to be every revision with the spare-cell database and revision 0x0101, signed off from one clean run,
+and the ``--release`` sign-off of revision 0x0101. Their record rows were written first, on a build made afresh from
+commit c9a9e97 (runs record-spares, record-eco and record-eco-2 in runs/README.rst): record-eco found that ``make
+eco-gds``, and so ``make signoff``, never synthesized the changed RTL that revision 0x0101's sign-off reads as
+``files.synth``, which commit fc59a24 mended. Commit 24ec554 let ``make signoff`` start its five sign-offs as job
+slots free, the longest first, in place of three fixed lanes, one of which had run the spare-cell database and
+revision 0x0101 one after the other.
+
+Run release-5
+~~~~~~~~~~~~~
+
+Run release-5 took a clean clone of commit f594bde (``f594bde2b6b3ee0b121fef618ef69be8356d62a7``), with an empty
+HOME, no ``build/`` and the locked limits beside the clone. ``make signoff SIGNOFF_LANES=4 SIGNOFF_THREADS=3``
+started at 14:04 and laid out every revision at 4 threads in 45 minutes. The routed DEFs were byte-identical to those
+of the earlier runs:
+
+::
+
+   0116a79d  build/flow/final/dtlb.def                          base, run freeze-2
+   908bc7e6  build/final/flow/final/dtlb.def                    final, run final-4
+   ab18a970  build/1ghz/flow/results/asap7/dtlb/base/6_final.def 1 GHz before the recovery, run 1ghz-12
+   81522ced  build/1ghz/flow/final/dtlb.def                     1 GHz after the recovery, run leak-2
+   b2ad1781  build/1ghz/flow/spares/dtlb.def                    spare-cell database, run spares-5
+   6c1cdc98  build/eco/flow/final/dtlb.def                      revision 0x0101, run eco-16
+
+Four sign-offs then started together (revision 0x0101, the spare-cell database, the 1 GHz and final revisions), and
+``signoff run signoff/dtlb-1ghz-eco.toml --release -j 3 --out build/eco/signoff/release`` ten minutes later, so five
+ran at once at three threads each. The machine's memory filled: 47.1 GiB in use with 11.6 GiB in a swap file at the
+peak, and about 40 GiB with 9 to 10 GiB in swap after it. After 1 h 25 min the passed checks were 15 (final), 14
+(1 GHz), 11 (spare-cell database), 10 (``--release``) and 9 (revision 0x0101), none had failed, and the timing audits,
+which take about 80 minutes alone on one thread, had started only on the final and 1 GHz revisions. At that pace the
+run could not end within the working session, and it was stopped at 16:14; the base revision's sign-off had not
+started. Release 1.3 stays open. Runs record-spares and record-eco had taken 1 h 40 min at seven threads, two at a
+time, with 33.7 GiB at the peak, so the next run takes three sign-offs at a time (``SIGNOFF_LANES``, 3 by default).

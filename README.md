@@ -22,58 +22,60 @@ micro-TLB, and ID.revision reads 0x0101.
 
 ## Targets and results
 
+Figures of revision 0x0101 are those of runs record-eco and record-eco-2 (a build of commit c9a9e97 and the
+netlist of commit fc59a24, not yet released), with its leakage from `make eco-leakage-report` on the same build.
 Figures of the 1 GHz revision are those of release 1.2, from run release-4 (commit dbc91e3, a clean clone, with its
 leakage report run in the same clone after the sign-off), those of the final revision from run final-4
 (commit 23d6be5), those of the base revision from run freeze-2 (commit 24bd3c2); see `runs/`. Paths through the macros and the macros' power rest on their typical-only timing view
 with a 10% derate, so those figures are estimates.
 
-| Target | Required | 1 GHz revision | Final revision | Base revision | Source |
-|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns); 1 GHz (1.000 ns) for the 1 GHz revision, with +20 ps kept after its leakage recovery | setup slack +22.9 ps (functional), +710.2 ps (shift); +66.4 ps in release 1.1 | +73.7 ps, +785.8 ps | +86.3 ps, +800 ps | sign-off timing |
-| Hold at FF, 8 ps uncertainty | no negative slack | +9.9 ps (both modes) | +6.9 ps | +10.0 ps | sign-off timing |
-| Register clock, asynchronous | 100 MHz | met; crossings through two-flop synchronizers, 1 ns bounds | met | met | sign-off timing and crossings |
-| Modes | functional and scan shift | both timed at SS, TT and FF | the same | the same | sign-off timing |
-| Port budgets | west 555 ps in, east 500 ps out, north 445 ps, south 4 ns | as constrained; skew at port registers 10.3 ps | 9.7 ps | 10.8 ps | sign-off sdc and clocks |
-| SLVT share | at most 32% of cells | 1.4% of 60,347 cells (LVT 29.8%, RVT 68.8%; 24.2% SLVT in release 1.1) | 2.0% of 56,782 | 1.8% of 50,698 | `make 1ghz-check-targets` |
-| Outline | about 1.6:1, long side east-west, 50% utilization of the base netlist | frozen: die 209.74 x 131.76 um (27,635 um2, goal at most 27,640), core 207.58 x 129.60 um; 59.6% routed | 58.5% routed | derived at freeze: 50.0% with the base netlist, 56.1% routed | `make check-targets`, sign-off placement |
-| Same outline, pins and macros as the base | unchanged | 0 changes of outline, 641 pins, pin order and 8 macros | the same | reference | sign-off frozen, `make 1ghz-compare` |
-| Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, straps on M8 and M9 | the same | the same | sign-off routing |
-| Global routing | no overflow before detailed routing | 1 edge after the first pass, 0 after the repairs (4 and 10 in run 1ghz-1) | 0 edges after the first pass | 109 edges | flow log, `runs/1ghz.rst` |
-| Static IR drop | 3% per rail | 1.53% (10.7 mV), fed at the block's M9 pins | 1.44% | 1.59% | sign-off ir |
-| Micro-TLB hit latency | at most 4 cycles | 3 cycles | 3 | 3 | bench run workload |
-| Main-TLB hit latency | at most 8 cycles | 7 cycles | 7 | 7 | bench run workload |
-| Translations per cycle on micro-TLB hits | 2 | 2.0 | 2.0 | 2.0 | bench run workload |
-| Main-TLB lookups per cycle | 1 | 1.0 | 1.0 | 1.0 | bench run workload |
-| Walks in flight | 8 | 8 | 8 | 8 | bench run workload |
-| Cells | about 48,000 base, about 52,000 final (ceilings 96,000 and 104,000) | 46,411 synthesized, 60,347 routed | 46,633 and 56,782 | 41,935 and 50,698 | sign-off size, placement |
-| DRC, LVS | clean | DRC: no marker outside the 20 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | the same, 19 rules | the same, 17 rules | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 99.7% of lines, 97.0% of branches | 99.7%, 97.0% | 99.7%, 96.7% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20, the same survivors as the final revision | 28 of 30, 15 of 20; 92 and 108 are answered by a proof that replay-queue entry 7 is never allocated (`make queue-proof`), the other five by bound assertions that hold over the bench's twelve runs, which is a check over those runs and not a proof (`runs/mutants.rst`) | 28 of 30, 16 of 20 | sign-off mutants |
-| Power | reported | 55.7 mW on the workload run, 50.8 mW of it in the macros (56.0 mW in release 1.1) | 53.0 mW, 48.6 mW | 52.8 mW | sign-off power |
-| Leakage at the hot corner, SS 0.63 V 100 C | reported for the chip's leakage budget | 1.45 mW, 0.41 mW of it in standard cells (2.43 and 1.40 mW in release 1.1); 1.08 mW at TT, 1.06 mW at FF | 1.79 mW, 0.76 mW; 1.11 and 1.08 mW | not measured | `make 1ghz-leakage-report`, `runs/leakage.rst` |
+| Target | Required | Revision 0x0101 | 1 GHz revision | Final revision | Base revision | Source |
+|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns); 1 GHz (1.000 ns) for the 1 GHz revision, with +20 ps kept after its leakage recovery | +26.6 ps (functional), +710.4 ps (shift) | setup slack +22.9 ps (functional), +710.2 ps (shift); +66.4 ps in release 1.1 | +73.7 ps, +785.8 ps | +86.3 ps, +800 ps | sign-off timing |
+| Hold at FF, 8 ps uncertainty | no negative slack | +9.9 ps (both modes) | +9.9 ps (both modes) | +6.9 ps | +10.0 ps | sign-off timing |
+| Register clock, asynchronous | 100 MHz | met | met; crossings through two-flop synchronizers, 1 ns bounds | met | met | sign-off timing and crossings |
+| Modes | functional and scan shift | the same | both timed at SS, TT and FF | the same | the same | sign-off timing |
+| Port budgets | west 555 ps in, east 500 ps out, north 445 ps, south 4 ns | as constrained; 11.9 ps | as constrained; skew at port registers 10.3 ps | 9.7 ps | 10.8 ps | sign-off sdc and clocks |
+| SLVT share | at most 32% of cells | 1.4% of 60,923 cells (LVT 30.7%, RVT 67.9%) | 1.4% of 60,347 cells (LVT 29.8%, RVT 68.8%; 24.2% SLVT in release 1.1) | 2.0% of 56,782 | 1.8% of 50,698 | `make 1ghz-check-targets` |
+| Outline | about 1.6:1, long side east-west, 50% utilization of the base netlist | frozen; 59.8% routed | frozen: die 209.74 x 131.76 um (27,635 um2, goal at most 27,640), core 207.58 x 129.60 um; 59.6% routed | 58.5% routed | derived at freeze: 50.0% with the base netlist, 56.1% routed | `make check-targets`, sign-off placement |
+| Same outline, pins and macros as the base | unchanged | the same, and the base layers of the spare-cell database | 0 changes of outline, 641 pins, pin order and 8 macros | the same | reference | sign-off frozen, `make 1ghz-compare` |
+| Layers | M1 to M7 signals, M8 and M9 power | the same | signals on M2 to M7, straps on M8 and M9 | the same | the same | sign-off routing |
+| Global routing | no overflow before detailed routing | no overflow in the change's incremental route, 121 nets rerouted | 1 edge after the first pass, 0 after the repairs (4 and 10 in run 1ghz-1) | 0 edges after the first pass | 109 edges | flow log, `runs/1ghz.rst` |
+| Static IR drop | 3% per rail | 1.53% (10.7 mV) | 1.53% (10.7 mV), fed at the block's M9 pins | 1.44% | 1.59% | sign-off ir |
+| Micro-TLB hit latency | at most 4 cycles | 3 | 3 cycles | 3 | 3 | bench run workload |
+| Main-TLB hit latency | at most 8 cycles | 7 | 7 cycles | 7 | 7 | bench run workload |
+| Translations per cycle on micro-TLB hits | 2 | 2.0 | 2.0 | 2.0 | 2.0 | bench run workload |
+| Main-TLB lookups per cycle | 1 | 1.0 | 1.0 | 1.0 | 1.0 | bench run workload |
+| Walks in flight | 8 | 8 | 8 | 8 | 8 | bench run workload |
+| Cells | about 48,000 base, about 52,000 final (ceilings 96,000 and 104,000) | 46,264 synthesized again, 60,923 routed, 576 of them spares | 46,411 synthesized, 60,347 routed | 46,633 and 56,782 | 41,935 and 50,698 | sign-off size, placement |
+| DRC, LVS | clean | the same, 21 rules | DRC: no marker outside the 20 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | the same, 19 rules | the same, 17 rules | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 99.7%, 97.1% | 99.7% of lines, 97.0% of branches | 99.7%, 97.0% | 99.7%, 96.7% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20 | 28 of 30, 15 of 20, the same survivors as the final revision | 28 of 30, 15 of 20; 92 and 108 are answered by a proof that replay-queue entry 7 is never allocated (`make queue-proof`), the other five by bound assertions that hold over the bench's twelve runs, which is a check over those runs and not a proof (`runs/mutants.rst`) | 28 of 30, 16 of 20 | sign-off mutants |
+| Power | reported | 55.75 mW, 50.8 mW | 55.7 mW on the workload run, 50.8 mW of it in the macros (56.0 mW in release 1.1) | 53.0 mW, 48.6 mW | 52.8 mW | sign-off power |
+| Leakage at the hot corner, SS 0.63 V 100 C | reported for the chip's leakage budget | 1.454 mW (1.445 mW in release 1.2; the spares add 9 uW); 1.077 mW at TT, 1.058 mW at FF | 1.45 mW, 0.41 mW of it in standard cells (2.43 and 1.40 mW in release 1.1); 1.08 mW at TT, 1.06 mW at FF | 1.79 mW, 0.76 mW; 1.11 and 1.08 mW | not measured | `make 1ghz-leakage-report`, `runs/leakage.rst` |
 
 ## Status
 
-All three are signed off, the 1 GHz revision with its leakage recovered on its release 1.1 layout, and all three were
-released together as release 1.2 from one clean run of the release commit (Release 1.2 below). The 1 GHz revision
-closed at 1 GHz on its first layout, and its global-route overflow was removed at its cause (`runs/1ghz.rst`).
-Revision 0x0101 and its spare-cell database passed their sign-off checks in the build (runs spares-signoff-2 and
-eco-signoff-2; runs record-spares and record-eco sign both off again and write their record rows) and are not yet
-released: release 1.3, one clean run of every revision, has not been run.
+All five layouts are signed off in the build: the base and final revisions, the 1 GHz revision with its leakage
+recovered (release 1.2), its spare-cell database, and revision 0x0101 made in metal only on that database, the last
+two by runs record-spares, record-eco and record-eco-2 on a build made afresh from commit c9a9e97. Release 1.3, one
+clean run of all five with the `--release` sign-off of revision 0x0101, is not done. Run release-5 (commit f594bde,
+`runs/release.rst`) rebuilt every layout from a clean clone, each routed DEF byte-identical to the earlier runs', and
+started the five sign-offs and the `--release` one side by side; it was stopped 1 h 25 min later, with 9 to 15
+checks passed in each and none failed, because at that pace it could not end within the working session.
 
 - Revision 0x0101 (`runs/eco.rst`): a stage after the leakage recovery (`make 1ghz-spares`) placed 36 clusters of 16
   LVT spare cells, 576 cells or 0.95%, into free sites of the release 1.2 layout, spread by bisection of the logic
   (doc/plan.rst, Spare cells), and moved no cell. Its database passed every sign-off check with the placement frozen
-  against release 1.2, and the record is written by run record-spares: setup +26.5 ps at SS, hold +9.9 ps at FF,
-  9.3 uW more leakage at SS (1.454 mW). The change (`make eco-gds`, eco/memctl_flush.patch) rewires 30 spares and
-  existing nets and routes only what it touched. It registers the flush in a spare flop and clears the 20 valid bits
-  through their scan mux, because any gate in front of their D pins missed the guard (runs eco-1 to eco-16). With
-  `base_layers` frozen against the spare-cell database it passed frozen, LVS, equiv, rtl, electrical and timing:
-  setup +26.6 ps at SS, hold +9.9 ps at FF (run eco-signoff-2, and run record-eco for the whole sign-off). Its own
-  checks passed, scan shift through the eight chains and four-state reset included. Seven new bench tests of the
-  flush and the revision field pass on the changed RTL and fail on the unchanged one, and CI runs the revision's
-  bench, coverage and mutants (16.5 min for all of CI on a clean clone, run ci-5).
-
+  against release 1.2 (run record-spares, which wrote its record): setup +26.5 ps at SS, hold +9.9 ps at FF, 9.3 uW
+  more leakage at SS (1.454 mW). The change (`make eco-gds`, eco/memctl_flush.patch) rewires 30 spares and existing
+  nets and routes only what it touched. It registers the flush in a spare flop and clears the 20 valid bits through
+  their scan mux, because any gate in front of their D pins missed the guard (runs eco-1 to eco-16). With
+  `base_layers` frozen against the spare-cell database its sign-off gave setup +26.6 ps at SS and hold +9.9 ps at FF
+  (runs record-eco and record-eco-2, which wrote its record), and its own checks passed, scan shift through the eight
+  chains and four-state reset included. The changed paths keep +31.3 ps of setup at SS and +35.8 ps of hold at FF;
+  510 spares are left besides the 36 tie cells. Seven new bench tests of the flush and the revision field pass on the changed RTL and fail on
+  the unchanged one, and CI runs the revision's bench, coverage and mutants.
 - Release 1.2: a stage after routing (`make 1ghz-vt-recovery`) swapped 49,625 cells to slower flavours of the same
   footprint, to +25 ps of setup at SS in the flow's timing, and the routed DEF before it is still byte-identical to
   run 1ghz-12's. The leakage at the hot corner fell from 2.43 to 1.45 mW, 1.40 to 0.41 mW in the standard cells, and
@@ -107,19 +109,27 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | Release 1.1 (1 GHz revision, tag `v1.1`) | `e4fcc0f430c5b68039e8089addb9f7ca2a9659cb` | run release-2, all three revisions and `--release` |
 | 1 GHz leakage recovery (release 1.2 candidate) | `5d29a843848a2f56e4384c0dd81e0cfc3e74b649` | run release-3 from a clean clone, with its record and three own checks failing as under Status; run leak-2 for the same layout |
 | Release 1.2 (1 GHz revision with its leakage recovered, tag `v1.2`) | `dbc91e37655b9da0ebd2533d6cafd964d3bfc28e` | run release-4, all three revisions and `--release`; record written after it by run record-4 on the same build |
-| Spare-cell database (1 GHz revision with 576 spares in its base layers) | `edadd5855adea891a9d0fee04f4936617f2fff58` | run spares-signoff-2 on run spares-5's layout (DEF md5 b2ad1781) |
-| Revision 0x0101 (the wcumissforce flush, in metal only on the spare-cell database) | `b262ff7885b4f33b4d78803d618971207dd1d77f` | run eco-signoff-2 on run eco-16's layout (DEF md5 6c1cdc98) |
+| Spare-cell database (1 GHz revision with 576 spares in its base layers) | `edadd5855adea891a9d0fee04f4936617f2fff58` | run spares-signoff-2 on run spares-5's layout (DEF md5 b2ad1781); run record-spares on the same layout rebuilt at commit c9a9e97 |
+| Revision 0x0101 (the wcumissforce flush, in metal only on the spare-cell database) | `b262ff7885b4f33b4d78803d618971207dd1d77f` | run eco-signoff-2 on run eco-16's layout (DEF md5 6c1cdc98); runs record-eco and record-eco-2 on the same layout rebuilt at commit c9a9e97 |
+| Release 1.3 candidate (every revision, with the record of the spare-cell database and revision 0x0101) | `f594bde2b6b3ee0b121fef618ef69be8356d62a7` | none yet: run release-5 from a clean clone rebuilt every layout byte-identical and was stopped during the sign-offs |
 
 Open:
 
-- Release 1.3 has not been run: `make signoff` now builds and signs off the spare-cell database and revision 0x0101
-  beside the three others, but no clean clone has run it, and revision 0x0101 has no `--release` sign-off.
+- Release 1.3 has not been run to its end: run release-5 was stopped (Status). Its sign-offs ran five at a time at
+  three threads each and filled the machine's 47 GiB, with up to 11.6 GiB in swap; `make signoff` now runs three at a
+  time by default, and the `--release` sign-off is to follow it or run beside it as a fourth.
 - The flush register of revision 0x0101 is a spare flop on no scan chain, so scan test neither loads nor observes it,
   and stuck-at faults on it, on the keep trunk and on the valid bits' SE select are not covered by scan. No capture
   simulation of the changed netlist was run. The spare flops have no reset, and a later change that uses one meets
   the same limits (doc/design_review.rst, E1 and E6).
 - The project's own equivalence job on a routed netlist (revision 0x0101's) ended inconclusive; the sign-off's equiv
   and rtl checks prove that netlist against the changed RTL.
+- Ten of the 36 spare flops are clocked 91 to 176 ps ahead of the registers around them, because the spare stage
+  joined them by name to nets that the tree builder called leaves but that also drive clock gates and leaf buffers.
+  An unused spare times nothing, so no limit moved, but the sign-off's clock skew reads 187 ps against 25.6 ps in
+  release 1.2, and a later change that uses one of the ten must time it with that clock. The flop that revision
+  0x0101 uses is on a true leaf. The spare check does not look at the clock net's other loads (doc/design_review.rst,
+  E8).
 
 - A 48-bit half per table base register (TCR.T0SZ or T1SZ at 16) is not served. The ports carry VA[47:0] only, which
   is enough for two 47-bit halves (T0SZ and T1SZ at 17), and a range select at the pins would need new pins, which the
