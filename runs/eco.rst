@@ -221,6 +221,15 @@ The sign-off reads setup 1.5 ps above the flow on the spare-cell database and 3.
 revision. The flow's worst path there (+22.9 ps) runs from port 0's VA register to its result register; the
 sign-off's worst path at SS starts at the main TLB's M2 stage (``u_mtlb.m2_kind[0]``).
 
+Run record-eco (commit c9a9e97, ``signoff run signoff/dtlb-1ghz-eco.toml --record -j 7``, beside record-spares)
+signed off the rebuilt layout of run eco-16 with ``base_layers`` frozen against the spare-cell database. 26 checks
+passed, frozen, lvs, slack, power, ir, drc, bench, coverage, mutants and rtl among them, and size, equiv and gatesim
+failed, each with ``files.synth: there is no file build/eco/synth/dtlb.v``: ``make eco-gds`` had never synthesized
+the changed RTL, and in the earlier session that netlist had been built by hand. It wrote 17 of the 18 record rows.
+Commit fc59a24 makes the layout goal synthesize it (46,264 cells), and run record-eco-2 (``--record --only
+size,equiv,gatesim``, 8 threads) passed those three on the same layout and wrote the row ``synth_cells``. Every check
+has therefore passed on this layout, but over two runs; SIGNOFF PASS from one run is left to release 1.3.
+
 Run eco-signoff-2 (``make eco-signoff-run``, 6 threads) signed off run eco-16's layout with ``base_layers`` frozen
 against the spare-cell database. It passed its first 16 checks (frozen, lvs, electrical, slack and equiv among them)
 before it was stopped to run the record, and its own checks ran on to the end (24 min 35 s, all passed): the DEF

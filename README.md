@@ -56,10 +56,13 @@ with a 10% derate, so those figures are estimates.
 
 ## Status
 
-All five layouts are signed off in the build: the base and final revisions, the 1 GHz revision with its leakage
-recovered (release 1.2), its spare-cell database, and revision 0x0101 made in metal only on that database, the last
-two by runs record-spares, record-eco and record-eco-2 on a build made afresh from commit c9a9e97. Release 1.3, one
-clean run of all five with the `--release` sign-off of revision 0x0101, is not done. Run release-5 (commit f594bde,
+The base and final revisions and the 1 GHz revision with its leakage recovered are signed off and released (release
+1.2). The spare-cell database gave SIGNOFF PASS in run record-spares, on a build made afresh from commit c9a9e97.
+Revision 0x0101, made in metal only on that database, passed every check of the sign-off on the same build, but over
+two runs: run record-eco failed size, equiv and gatesim because the build lacked the resynthesized netlist that they
+read (a fault of `make eco-gds`, mended in commit fc59a24), and run record-eco-2 passed those three (`--only`). No
+single run has given it SIGNOFF PASS yet. Release 1.3, one clean run of all five with the `--release` sign-off of
+revision 0x0101, would give it, and is not done. Run release-5 (commit f594bde,
 `runs/release.rst`) rebuilt every layout from a clean clone, each routed DEF byte-identical to the earlier runs', and
 started the five sign-offs and the `--release` one side by side; it was stopped 1 h 25 min later, with 9 to 15
 checks passed in each and none failed, because at that pace it could not end within the working session.
@@ -71,11 +74,11 @@ checks passed in each and none failed, because at that pace it could not end wit
   more leakage at SS (1.454 mW). The change (`make eco-gds`, eco/memctl_flush.patch) rewires 30 spares and existing
   nets and routes only what it touched. It registers the flush in a spare flop and clears the 20 valid bits through
   their scan mux, because any gate in front of their D pins missed the guard (runs eco-1 to eco-16). With
-  `base_layers` frozen against the spare-cell database its sign-off gave setup +26.6 ps at SS and hold +9.9 ps at FF
-  (runs record-eco and record-eco-2, which wrote its record), and its own checks passed, scan shift through the eight
+  `base_layers` frozen against the spare-cell database its sign-off checks gave setup +26.6 ps at SS and hold +9.9 ps
+  at FF (runs record-eco and record-eco-2, which wrote its record), and its own checks passed, scan shift through the eight
   chains and four-state reset included. The changed paths keep +31.3 ps of setup at SS and +35.8 ps of hold at FF;
-  510 spares are left besides the 36 tie cells. Seven new bench tests of the flush and the revision field pass on the changed RTL and fail on
-  the unchanged one, and CI runs the revision's bench, coverage and mutants.
+  510 spares are left besides the 36 tie cells. Seven new bench tests of the flush and the revision field pass on
+  the changed RTL and fail on the unchanged one, and CI runs the revision's bench, coverage and mutants.
 - Release 1.2: a stage after routing (`make 1ghz-vt-recovery`) swapped 49,625 cells to slower flavours of the same
   footprint, to +25 ps of setup at SS in the flow's timing, and the routed DEF before it is still byte-identical to
   run 1ghz-12's. The leakage at the hot corner fell from 2.43 to 1.45 mW, 1.40 to 0.41 mW in the standard cells, and
@@ -115,7 +118,8 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 
 Open:
 
-- Release 1.3 has not been run to its end: run release-5 was stopped (Status). Its sign-offs ran five at a time at
+- Release 1.3 has not been run to its end, and with it no single run has yet given revision 0x0101 SIGNOFF PASS:
+  run release-5 was stopped (Status). Its sign-offs ran five at a time at
   three threads each and filled the machine's 47 GiB, with up to 11.6 GiB in swap; `make signoff` now runs three at a
   time by default, and the `--release` sign-off is to follow it or run beside it as a fourth.
 - The flush register of revision 0x0101 is a spare flop on no scan chain, so scan test neither loads nor observes it,
