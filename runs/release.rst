@@ -248,3 +248,8 @@ which take about 80 minutes alone on one thread, had started only on the final a
 run could not end within the working session, and it was stopped at 16:14; the base revision's sign-off had not
 started. Release 1.3 stays open. Runs record-spares and record-eco had taken 1 h 40 min at seven threads, two at a
 time, with 33.7 GiB at the peak, so the next run takes three sign-offs at a time (``SIGNOFF_LANES``, 3 by default).
+
+CI (``.ci/run``, an empty HOME) passed on a clean clone of commit 8250f17 in 1,285 s (21.4 min), with the machine
+otherwise idle after release-5 was stopped: over the 20-minute aim. The changed revision's bench (1,232 s) and
+mutants (1,278 s), which ran side by side with the other parts, were its longest parts; the final revision's bench
+took 711 s.

@@ -122,6 +122,10 @@ Open:
   run release-5 was stopped (Status). Its sign-offs ran five at a time at
   three threads each and filled the machine's 47 GiB, with up to 11.6 GiB in swap; `make signoff` now runs three at a
   time by default, and the `--release` sign-off is to follow it or run beside it as a fourth.
+- CI passed in 1,285 s (21.4 min) on a clean clone of commit 8250f17 with an empty HOME and the machine otherwise
+  idle, over the 20-minute aim; on a clean clone of commit fedee4e it had taken 16.5 min. Its longest parts are the
+  bench and the mutants of revision 0x0101, which ran 1,232 s and 1,278 s side by side with the rest, against 711 s
+  for the final revision's bench. Their load was not balanced again.
 - The flush register of revision 0x0101 is a spare flop on no scan chain, so scan test neither loads nor observes it,
   and stuck-at faults on it, on the keep trunk and on the valid bits' SE select are not covered by scan. No capture
   simulation of the changed netlist was run. The spare flops have no reset, and a later change that uses one meets
