@@ -183,7 +183,7 @@ spares-signoff-2 (``make 1ghz-spares-signoff-run``, 6 threads, 1 h 31 min) signe
 ports, pins, pin order, outline and placement frozen against release 1.2. Every check passed except record, which
 had no row yet for the new configuration. Run record-spares (commit c9a9e97, ``signoff run
 signoff/dtlb-1ghz-spares.toml --record -j 7``, 1 h 40 min) signed the same database off again on a build made afresh
-in a later session, whose five routed DEFs were byte-identical to those of runs freeze-2, 1ghz-12, leak-2, spares-5
+later from a clean build folder, whose five routed DEFs were byte-identical to those of runs freeze-2, 1ghz-12, leak-2, spares-5
 and eco-16: SIGNOFF PASS, 29 checks passed, the record check not applicable while it writes, and the 18 rows
 ``dtlb-1ghz-spares`` of ``runs/signoff.csv`` written. Its figures equal those of spares-signoff-2 to the last digit
 given here. Revision 0x0101's column is that of run record-eco (below):
@@ -221,11 +221,11 @@ The sign-off reads setup 1.5 ps above the flow on the spare-cell database and 3.
 revision. The flow's worst path there (+22.9 ps) runs from port 0's VA register to its result register; the
 sign-off's worst path at SS starts at the main TLB's M2 stage (``u_mtlb.m2_kind[0]``).
 
-Run record-eco (commit c9a9e97, ``signoff run signoff/dtlb-1ghz-eco.toml --record -j 7``, beside record-spares)
-signed off the rebuilt layout of run eco-16 with ``base_layers`` frozen against the spare-cell database. 26 checks
-passed, frozen, lvs, slack, power, ir, drc, bench, coverage, mutants and rtl among them, and size, equiv and gatesim
-failed, each with ``files.synth: there is no file build/eco/synth/dtlb.v``: ``make eco-gds`` had never synthesized
-the changed RTL, and in the earlier session that netlist had been built by hand. It wrote 17 of the 18 record rows.
+Run record-eco (commit c9a9e97, ``signoff run signoff/dtlb-1ghz-eco.toml --record -j 7``, beside record-spares) signed
+off the rebuilt layout of run eco-16 with ``base_layers`` frozen against the spare-cell database. 26 checks passed,
+frozen, lvs, slack, power, ir, drc, bench, coverage, mutants and rtl among them, and size, equiv and gatesim failed,
+each with ``files.synth: there is no file build/eco/synth/dtlb.v``: ``make eco-gds`` had never synthesized the changed
+RTL, and the earlier build had that netlist from a synthesis run outside that goal. It wrote 17 of the 18 record rows.
 Commit fc59a24 makes the layout goal synthesize it (46,264 cells), and run record-eco-2 (``--record --only
 size,equiv,gatesim``, 8 threads) passed those three on the same layout and wrote the row ``synth_cells``. Every check
 has therefore passed on this layout, but over two runs; SIGNOFF PASS from one run is left to release 1.3.

@@ -245,7 +245,7 @@ ran at once at three threads each. The machine's memory filled: 47.1 GiB in use 
 peak, and about 40 GiB with 9 to 10 GiB in swap after it. After 1 h 25 min the passed checks were 15 (final), 14
 (1 GHz), 11 (spare-cell database), 10 (``--release``) and 9 (revision 0x0101), none had failed, and the timing audits,
 which take about 80 minutes alone on one thread, had started only on the final and 1 GHz revisions. At that pace the
-run could not end within the working session, and it was stopped at 16:14; the base revision's sign-off had not
+run could not end within the time that was left for it, and it was stopped at 16:14; the base revision's sign-off had not
 started. Release 1.3 stays open. Runs record-spares and record-eco had taken 1 h 40 min at seven threads, two at a
 time, with 33.7 GiB at the peak, so the next run takes three sign-offs at a time (``SIGNOFF_LANES``, 3 by default).
 

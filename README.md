@@ -65,7 +65,7 @@ single run has given it SIGNOFF PASS yet. Release 1.3, one clean run of all five
 revision 0x0101, would give it, and is not done. Run release-5 (commit f594bde,
 `runs/release.rst`) rebuilt every layout from a clean clone, each routed DEF byte-identical to the earlier runs', and
 started the five sign-offs and the `--release` one side by side; it was stopped 1 h 25 min later, with 9 to 15
-checks passed in each and none failed, because at that pace it could not end within the working session.
+checks passed in each and none failed, because at that pace it could not end within the time that was left for it.
 
 - Revision 0x0101 (`runs/eco.rst`): a stage after the leakage recovery (`make 1ghz-spares`) placed 36 clusters of 16
   LVT spare cells, 576 cells or 0.95%, into free sites of the release 1.2 layout, spread by bisection of the logic
