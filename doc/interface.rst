@@ -289,8 +289,8 @@ Cycle  Stage    Work
 =====  =======  ==========================================================================
 
 The final answer comes seven cycles after the request. The micro-TLB entry
-is written at edge 5, so a request to the page presented from cycle 5 on
-hits.
+is written at edge 5, so a request to the page presented from cycle 4 on,
+compared from cycle 5, hits.
 
 Translation
 -----------
@@ -314,7 +314,8 @@ at 16) would need the range select VA[55] at the pins. Stage 2 takes a
 48-bit IPA, as with VTCR.T0SZ at 16.
 
 The ASID and VMID come from the lookup ports, not from TTBR0, TTBR1 or
-VTTBR. Stage 2 applies to both security states when HCR.VM is 1. The
+VTTBR. Every entry is tagged with its request's VMID, with stage 2 on or
+off. Stage 2 applies to both security states when HCR.VM is 1. The
 descriptor reads of a walk carry the ``lk<p>_ns`` of the request that
 started it on ``wk_req_ns``. The descriptors' NS and NSTable bits are
 ignored.
@@ -369,7 +370,8 @@ With HCR.VM at 1, each stage-1 table descriptor address (from the TTBR
 base and from each table descriptor) is an intermediate physical address,
 and so is the output address of the stage-1 leaf. Each is translated by
 a nested stage-2 walk from VTTBR[47:12], with four levels from level 0,
-the same index bits taken from the IPA, and the same descriptor format.
+indexed by IPA[47:39] at level 0 and IPA[47-9L:39-9L] at level L from 1
+to 3, and the same descriptor format.
 The stage-2 leaf gives S2AP from desc[7:6] and AF from desc[10], and
 bits 63 to 59 of a stage-2 table descriptor are ignored. A fault
 met in a stage-2 walk ends the whole walk with ``fault_code[6]`` set and
@@ -397,7 +399,9 @@ walks.
 Permission check
 ~~~~~~~~~~~~~~~~
 
-The check is applied to a hit and to a replayed translation.
+The check is applied to a hit and to a replayed translation. It is not
+applied to the descriptor reads of a walk, so a stage-1 table in memory
+that S2AP denies is still read, unlike the Arm architecture.
 
 * Stage 1: an EL0 access needs AP[1] = 1, and a write at either level
   needs AP[2] = 0.
@@ -412,7 +416,8 @@ Faults
 ~~~~~~
 
 A walk that faults answers the requests that wait on it with the fault
-and fills nothing, so the next access to the page walks again. A
+and fills neither TLB, so the next access to the page walks again. The
+table descriptors that it read before the fault stay in the walk cache. A
 response with ``wk_rsp_err`` high ends the walk with a synchronous
 external abort, at the level of the descriptor read and with the stage
 of that read.
@@ -461,7 +466,10 @@ state) that are in flight together start one walk between them, except
 that no miss joins a walk marked by a maintenance operation (see
 Completion rule). Misses to different 4 KB regions of one large page can
 each start a walk, and the translations that they bring are merged into
-one entry.
+one micro-TLB entry. The main TLB is indexed by VA[19:12] for every page
+size, so a 2 MB or 1 GB translation is held in the set of the 4 KB page
+that missed, and a lookup in another 4 KB region of the page misses the
+main TLB, walks and fills its own set.
 
 Maintenance
 -----------
@@ -537,16 +545,19 @@ lookups are taken and answered meanwhile.
 After ``mt_done``, no request presented in a later cycle gets a
 translation that matches the operation and was cached, or was being
 walked, before the operation was accepted. Micro-TLB and main-TLB
-entries that the operation does not match are kept, so a request to such
-a page still hits after ``mt_done``. Only the walk cache loses more than
-the operation names, as given above.
+entries that the operation does not match are kept, so a request that
+would have hit such an entry still hits it after ``mt_done``. Only the
+walk cache loses more than the operation names, as given above.
 
 Walks that were in flight when the operation was accepted, or that start
 before its sweep ends, are marked no-fill. They still answer the
 requests that already wait on them, and ``mt_done`` waits for them, so
 no translation obtained before the operation reaches the result pins
-after ``mt_done``. Such walks fill nothing, and no later miss joins
-them.
+after ``mt_done``. Such walks fill nothing, except one whose fill was
+granted in or before the cycle of acceptance, which still writes both
+TLBs. The sweep, which starts after that write, and the micro-TLB
+invalidation at its end remove that entry where the operation matches
+it. No later miss joins a walk marked no-fill.
 
 Requests that meet
 ------------------
@@ -569,6 +580,12 @@ resource. "Free" means that either order can occur and both are correct.
        final answer. A miss that reaches the walk contexts after the walk
        has ended, but before its fill has passed the main-TLB read stage,
        takes that walk's result.
+   * - A miss waiting for its main-TLB lookup when a main-TLB hit on
+       another 4 KB region of the same large page returns
+     - The hit answers every waiting miss, on either port, that its entry
+       covers. A miss whose own lookup was granted before that answer
+       still completes the lookup, which on a main-TLB miss starts a walk
+       that answers no request and fills its own set.
    * - A lookup against a walk's fill of its own main-TLB set
      - In either order, the lookup gets the walk's translation without a
        second walk, and no set holds two copies of a page.
@@ -589,9 +606,10 @@ resource. "Free" means that either order can occur and both are correct.
        main-TLB lookup or walker step, until the sweep ends, and the
        replay queue raises ``stall`` as it fills.
    * - Descriptor reads during a sweep
-     - A request already presented stays presented until accepted, and
-       responses are taken as usual. No new walk step starts until the
-       sweep ends.
+     - A request already presented stays presented until accepted, and a
+       read that a walk step issued in or before the cycle of acceptance
+       is presented after it. Responses are taken as usual. No new walk
+       step starts until the sweep ends.
    * - A maintenance operation against walks in flight
      - Given under Completion rule. No walk is cancelled.
    * - A maintenance operation against a micro-TLB refill at its start
@@ -679,7 +697,10 @@ Registers are 32 bits wide at word addresses. A 64-bit register is a pair
 with its low half at the even address and its high half at the odd one. A
 write of the low half is staged, and the whole 64 bits take effect when
 the high half is written, so software writes the low half and then the
-high half of the same register. A read returns the current value of the
+high half of the same register. One low half is staged at a time, and a
+low-half write of another register replaces it. A high-half write with
+no low half staged for its register leaves the low half as it is and
+clears no status bit there. A read returns the current value of the
 half addressed, and reading does not stage. A value that hardware
 changes between the reads of the two halves can be seen torn. Addresses
 not listed read 0 and ignore writes. The core reset sets all registers
@@ -801,7 +822,8 @@ Bits     Field        Access  Reset  Meaning
 1:0      structure    RO      0      0 micro-TLB, 1 main TLB, 2 walk cache
 2        multiple     RO      0      1 for a multiple match, 0 for a parity error
 15:8     index        RO      0      Micro-TLB entry, main-TLB set or walk-cache set
-19:16    ways         RO      0      Ways involved (main TLB and walk cache), 0 for the micro-TLB
+19:16    ways         RO      0      One bit per way involved, bit 16 for way 0 (main TLB and walk
+                                     cache), 0 for the micro-TLB
 31       valid        RO      0      1 while any ERRMEM status bit is 1
 others   none         RO      0      Read as 0
 =======  ===========  ======  =====  ====================================================================
@@ -910,7 +932,7 @@ For a walk context, XLATVTAG0 holds busy in bit 0, the VA[47:12] of its
 walk in bits [47:12] and its state in bits [51:49]: 0 free, 1 walk-cache
 probe due, 2 descriptor read due, 3 probe or read in flight or its answer
 held, 4 result held and the fill not yet granted, 5 fill granted and the
-entry not yet freed.
+entry not yet freed. While busy is 0, bits [47:12] are undefined.
 The other read-out registers read 0 for the walk cache and walk contexts.
 
 Diagnostic read
@@ -924,8 +946,9 @@ Diagnostic read
 The read-out registers are undefined while done is 0. Software must not
 start a new read while done is 0. If it does, done still sets, and the
 read-out registers hold the entry of one of the two reads. A micro-TLB
-index at or above ``UTLB_ENTRIES`` reads as an invalid entry with each
-field 0. A diagnostic read changes no entry and no replacement state.
+index at or above ``UTLB_ENTRIES`` reads as an invalid entry, with val 0,
+level 3, ng 1 and every other field 0. A diagnostic read changes no entry
+and no replacement state.
 
 Errors
 ------
@@ -956,7 +979,8 @@ answered correctly. Normal traffic does not make a multiple match, because
 a new translation overwrites the entry that overlaps it. In the main TLB
 that is the lowest overlapping way of the set, so two overlapping ways can
 only arise from tables changed without an invalidation, and the multiple
-match then removes both.
+match then removes both. In the micro-TLB a refill leaves no other entry
+that overlaps it, those above the allocation limit included.
 
 Error log
 ~~~~~~~~~
