@@ -249,13 +249,22 @@ check: $(STAMPS)/$(CHECK_STAGE)
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/$(CHECK_STAGE).def --settings flow/floorplan_settings.mk \
 	  --config flow/config.mk --chains $(FLOW_RESULTS)/scan_chains.txt $(if $(filter 3_5% 3_place,$(CHECK_STAGE)),--legal)
 
-# The floorplan check must reject a layout with a macro turned the wrong way.
+# The floorplan check must reject a layout with a macro turned the wrong way, and one whose register chain ends on
+# the first stage of the acknowledge synchronizer.
 check-bad-input:
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad_orientation.def --settings flow/floorplan_settings.mk \
 	  --config flow/config.mk --chains tests/cases/floorplan_bad_orientation.chains > $(BUILD_DIR)/check_bad_input.log 2>&1; then \
 	  cat $(BUILD_DIR)/check_bad_input.log; echo "check_floorplan.py accepted a bad floorplan"; exit 1; \
 	else \
 	  cat $(BUILD_DIR)/check_bad_input.log; echo "check_floorplan.py rejected the bad floorplan as it should"; \
+	fi
+	@if python3 scripts/check_floorplan.py --def tests/cases/scan_ends_on_synchronizer.def --settings flow/floorplan_settings.mk \
+	  --config flow/config.mk --chains tests/cases/scan_ends_on_synchronizer.chains > $(BUILD_DIR)/check_bad_chain.log 2>&1; then \
+	  cat $(BUILD_DIR)/check_bad_chain.log; echo "check_floorplan.py accepted a chain that ends on a synchronizer stage"; exit 1; \
+	elif grep -q "^FAIL chain 7 ends on the synchronizer flop u_reg_port.u_ack_sync.stage1" $(BUILD_DIR)/check_bad_chain.log; then \
+	  cat $(BUILD_DIR)/check_bad_chain.log; echo "check_floorplan.py rejected the chain end as it should"; \
+	else \
+	  cat $(BUILD_DIR)/check_bad_chain.log; echo "check_floorplan.py failed, but not on the chain end"; exit 1; \
 	fi
 
 equivalence: $(STAMPS)/$(CHECK_STAGE)

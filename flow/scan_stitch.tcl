@@ -122,6 +122,7 @@ proc output_net {inst} {
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# chain clock length inversion scan_in scan_out"
 set chain_members {}
+set synchronizers {^u_(core|reg)_reset_sync\.|\.u_(ack|req)_sync\.}
 
 foreach {clock chains} [list clk $core_chains reg_clk $register_chains] {
   set flops [chain_flops $clock]
@@ -169,7 +170,7 @@ foreach {clock chains} [list clk $core_chains reg_clk $register_chains] {
 
     # A chain never ends on a synchronizer stage, whose output would then reach a port.
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match *u_sync* [[lindex $order $last] getName]]} {
+    while {$last > 0 && [regexp $synchronizers [[lindex $order $last] getName]]} {
       incr last -1
     }
     if {$last < [llength $order] - 1} {

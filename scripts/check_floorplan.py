@@ -16,6 +16,7 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CORE_CHAINS = range(0, 7)
 REGISTER_CHAINS = [7]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+SYNCHRONIZER = re.compile(r"^u_(core|reg)_reset_sync\.|\.u_(ack|req)_sync\.")
 
 
 def read_settings(path):
@@ -338,7 +339,7 @@ def check_chains(design, chains_path):
             if flop_clock != clock:
                 failures.append(f"chain {chain} of {clock} holds {inst} on {flop_clock}")
             net = net_of.get((inst, "QN"))
-        if last and "u_sync" in last:
+        if last and SYNCHRONIZER.search(last):
             failures.append(f"chain {chain} ends on the synchronizer flop {last}")
         if recorded.get(chain) != (clock, length):
             failures.append(f"chain {chain} has {length} flops on {clock}, the record says {recorded.get(chain)}")
