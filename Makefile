@@ -1,8 +1,8 @@
 # REVISION
 # REVISION=final builds the final revision in its own folder, from the copy of rtl/ and tb/ that eco/final.patch has
 # changed, in the base revision's floorplan. REVISION=1ghz builds the same RTL and bench at the 1 GHz speed grade, in
-# the same floorplan. REVISION=eco is the 1 GHz revision with eco/memctl_flush.patch on top, made in metal only on
-# the 1 GHz revision's spare-cell database.
+# the same floorplan. REVISION=eco is the 1 GHz revision with eco/memctl_flush.patch and eco/reset_sweep.patch on
+# top, made in metal only on the 1 GHz revision's spare-cell database.
 REVISION ?= base
 BASE_BUILD_DIR ?= build
 ECO_REVISIONS = final 1ghz eco
@@ -23,7 +23,7 @@ STAMPS = $(BUILD_DIR)/stamps
 
 # The 1 GHz revision's layout ends with its leakage recovery, the changed revision's with the metal-only change,
 # and the others with the final stage.
-LAYOUT_AFTER_FINAL = $(if $(filter 1ghz,$(REVISION)),6_vt)$(if $(filter eco,$(REVISION)),8_eco)
+LAYOUT_AFTER_FINAL = $(if $(filter 1ghz,$(REVISION)),6_vt)$(if $(filter eco,$(REVISION)),9_fix)
 LAYOUT_END = $(or $(LAYOUT_AFTER_FINAL),6_final)
 
 include tools/flow.mk
@@ -340,7 +340,7 @@ ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 SOURCE_FILES = $(sort $(shell find rtl tb -type f))
 ECO_PATCHES_final = eco/final.patch
 ECO_PATCHES_1ghz = eco/final.patch
-ECO_PATCHES_eco = eco/final.patch eco/memctl_flush.patch
+ECO_PATCHES_eco = eco/final.patch eco/memctl_flush.patch eco/reset_sweep.patch
 ECO_PATCHES = $(ECO_PATCHES_$(REVISION))
 apply_patches = $(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(FINAL_SOURCES) < $(patch) &&) true
 
@@ -597,23 +597,35 @@ ECO_ADDRESS = 'u_reg_port\.access_addr\[\d\]\$$_DFFE_PP_'
 $(STAMPS)/8_eco: FORCE
 	@test -f $(SPARES_DB).odb || { echo "no spare-cell database at $(SPARES_DB).odb: make 1ghz-spares first"; exit 1; }
 	$(call run_stage,8_eco,$(SPARES_DB).odb $(SPARES_DB).spef $(SPARES_DB).v flow/eco_flush.tcl scripts/eco_decodes.py flow/gds_pins.py tools/spares.mk $(PLAN_SETTINGS),mkdir -p $(FLOW_RESULTS) && python3 scripts/eco_decodes.py --netlist $(SPARES_DB).v --liberty $(VT_SLOW_LIBERTY) --address $(ECO_ADDRESS) -o $(FLOW_RESULTS)/8_eco.decodes.tsv && $(call flow_eco_change,8_eco) && $(call flow_vt_gds,8_eco,eco) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/8_eco.gds && cp $(dir $(SPARES_DB))scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt,$(TOOL_VERSIONS) $(UTLB_ENTRIES) $(ECO_SI_MARGIN))
+
+# The second change, on the database of the first, takes the core reset out of the register port's access
+# qualifier for the registers that the reset does not clear, ties off the parity error in the walk-cache sweep match,
+# and lets the core reset clear the flush register. The gates that it rewires are found by their function first.
+# A term of the qualifier whose driver has less setup slack (ps) than the margin is read through an inverter. The
+# margin is the flow's 25 ps target plus the few picoseconds that a short stub costs such a driver.
+ECO_TAP_MARGIN ?= 30
+
+$(STAMPS)/9_fix: $(STAMPS)/8_eco FORCE
+	$(call run_stage,9_fix,$(FLOW_RESULTS)/8_eco.odb $(FLOW_RESULTS)/8_eco.spef $(FLOW_RESULTS)/8_eco.v flow/eco_fixes.tcl scripts/eco_fix_points.py scripts/check_reset_reach.py flow/gds_pins.py tools/spares.mk $(PLAN_SETTINGS),python3 scripts/eco_fix_points.py --netlist $(FLOW_RESULTS)/8_eco.v --liberty $(VT_SLOW_LIBERTY) -o $(FLOW_RESULTS)/9_fix.points.tsv && $(call flow_eco_fixes,9_fix) && $(call flow_vt_gds,9_fix,fix) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/9_fix.gds,$(TOOL_VERSIONS) $(ECO_TAP_MARGIN))
 	@mkdir -p $(FINAL_DIR)
 	@for kind in def gds; do \
-	  cmp -s $(FLOW_RESULTS)/8_eco.$$kind $(FINAL_DIR)/dtlb.$$kind || cp $(FLOW_RESULTS)/8_eco.$$kind $(FINAL_DIR)/dtlb.$$kind; \
+	  cmp -s $(FLOW_RESULTS)/9_fix.$$kind $(FINAL_DIR)/dtlb.$$kind || cp $(FLOW_RESULTS)/9_fix.$$kind $(FINAL_DIR)/dtlb.$$kind; \
 	done
 
 # CHANGED PATHS
-# Setup and hold slack at SS, TT and FF of the nets that the metal-only change touched, in one table.
+# Setup and hold slack at SS, TT and FF of the nets that the metal-only changes touched, in one table, on the layout
+# after both.
 ECO_PATHS_DIR = $(BUILD_DIR)/eco_paths
 
 .PHONY: eco-path-report
-eco-path-report: $(STAMPS)/8_eco
+eco-path-report: $(STAMPS)/$(LAYOUT_END)
 	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
+	{ cat $(FLOW_RESULTS)/8_eco.nets.tsv; tail -n +2 $(FLOW_RESULTS)/9_fix.nets.tsv; } > $(ECO_PATHS_DIR)/nets.tsv
 	@for corner in SS TT FF; do \
 	  $(MAKE) --no-print-directory eco-path-corner ECO_PATHS_CORNER=$$corner > $(ECO_PATHS_DIR)/$$corner.log 2>&1 || \
 	    { tail -n 20 $(ECO_PATHS_DIR)/$$corner.log; exit 1; }; \
 	done
-	python3 scripts/eco_path_table.py --nets $(FLOW_RESULTS)/8_eco.nets.tsv \
+	python3 scripts/eco_path_table.py --nets $(ECO_PATHS_DIR)/nets.tsv \
 	  $(foreach corner,SS TT FF,$(corner)=$(ECO_PATHS_DIR)/$(corner).tsv) | tee $(ECO_PATHS_DIR)/paths.txt
 
 .PHONY: eco-path-corner
@@ -630,7 +642,7 @@ ifeq ($(REVISION),eco)
 VIEW_LEAKAGE = 1
 VIEW_LIBERTY_slow = $(VT_SLOW_LIBERTY) $(MACRO_LIBERTY)
 VIEW_LIBERTY_fast = $(call vt_liberty,FF) $(MACRO_LIBERTY)
-signoff-checks: spare-check
+signoff-checks: spare-check reset-reach reset-reach-layout
 # The layout is made in metal only and needs no synthesis, but the sign-off holds it to the changed RTL synthesized
 # again (files.synth), so the layout goal synthesizes it too.
 final: $(STAMPS)/synth

@@ -61,7 +61,7 @@
       "+test=maint_race,maint_ops",
       "+test=core_reset_walks,flush_change,flush_keep,flush_window,flush_sweep,revision",
       "+test=reg_resets,flush_refill,flush_resets",
-      "+test=faults,registers",
+      "+test=faults,registers,wc_parity_sweep,mtlb_stale_multiple",
       "+test=random",
       "+test=va_range,walk_cache_context,table_permissions",
       "+test=stage1_block_inval,range_inval",

@@ -172,5 +172,25 @@ properties-planted:
 planted-fault:
 	@$(call planted_fault,$(PLANTED),$(PLANTED_LINE))
 
+# CORE RESET REACH
+# The core reset asserts asynchronously, so it may reach the data or enable pin of a register only where it clears
+# that register. The changed revision is held to this on its synthesized netlist and on its layout. The base
+# revision's netlist, whose register port qualified its accesses with the reset, must fail on the read data.
+check_reset_reach = python3 scripts/check_reset_reach.py --netlist $(1) --liberty $(VT_SLOW_LIBERTY)
+
+.PHONY: reset-reach reset-reach-layout reset-reach-bad-input
+reset-reach: $(STAMPS)/synth
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_reset_reach,$(SYNTH_DIR)/dtlb.v) > $(CHECKS_DIR)/reset_reach.log 2>&1; status=$$?; \
+	  tail -n 20 $(CHECKS_DIR)/reset_reach.log; exit $$status
+
+reset-reach-layout: $(STAMPS)/$(LAYOUT_END)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_reset_reach,$(FLOW_RESULTS)/$(LAYOUT_END).v) > $(CHECKS_DIR)/reset_reach_layout.log 2>&1; status=$$?; \
+	  tail -n 20 $(CHECKS_DIR)/reset_reach_layout.log; exit $$status
+
+reset-reach-bad-input:
+	@$(call expect_failure,reset_reach,$(call check_reset_reach,$(BASE_BUILD_DIR)/synth/dtlb.v),^FAIL u_reg_port.core_rdata\[0\])
+
 signoff-checks: scan-sim xsim check-targets
 signoff-checks-bad-input: scan-sim-bad-input xsim-bad-input check-targets-bad-input
