@@ -134,18 +134,22 @@ def main():
     gate, gate_pin, gate_net = entries[0]
     released_level = int(released(gate_net))
 
-    # Registers that taking the reset out mends, and those that it would leave without their reset
+    # Registers that taking the reset out mends, and those that it would leave without their reset: those that the
+    # reset clears as laid out and no longer clears, whether it still reaches them or not.
     def failing(states):
         return {name for (name, pin), state in states.items() if state in ('not cleared', 'not open')}
 
-    before = failing(reset_reach(design, stage_out, True, functional)[0])
+    def cleared(states):
+        return {name for (name, pin), state in states.items() if state in ('cleared', 'open')}
+
+    before = reset_reach(design, stage_out, True, functional)[0]
     tied = copy.copy(design)
     tied.instances = dict(instances)
     tied.instances[gate] = (instances[gate][0], {**instances[gate][1], gate_pin: f"1'b{released_level}"})
     tied.index()
-    after = failing(reset_reach(tied, stage_out, True, functional)[0])
-    need = before - after
-    broken = after - before
+    after = reset_reach(tied, stage_out, True, functional)[0]
+    need = failing(before) - failing(after)
+    broken = cleared(before) - cleared(after)
     if not need:
         sys.exit("FAIL no register is mended by taking the reset out of the access qualifier")
 
