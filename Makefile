@@ -312,7 +312,8 @@ ci: ci-sources
 
 base-ci: ci-base-place
 	$(CI_MAKE) ci-signoff CI_CHECKS=$(BASE_CI_CHECKS)
-	$(CI_MAKE) flow-checks check check-bad-input views-check-bad-input vt-swap-check-bad-input spare-check-bad-input
+	$(CI_MAKE) flow-checks check check-bad-input views-check-bad-input vt-swap-check-bad-input spare-check-bad-input \
+	  reset-reach-bad-input
 
 .PHONY: ci-base-place
 ci-base-place:
@@ -332,7 +333,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BASE_BUILD_DIR=$(BUILD_
 FINAL_GOALS = synth floorplan global-place place cts global-route route eco views pin-order views-check flow-checks check \
   equivalence ci-flow ci-signoff ci-early signoff-checks scan-sim xsim check-targets compare compare-placed signoff-run picture \
   properties properties-bad-input properties-planted congestion-map timing-classes leakage-report vt-recovery vt-swap-check \
-  spares spare-check spare-check-bad-input spares-signoff-run eco-path-report
+  spares spare-check spare-check-bad-input spares-signoff-run eco-path-report reset-reach reset-reach-layout
 .PHONY: sources frozen-floorplan pin-order compare compare-placed compare-bad-input signoff-run final-gds final-ci \
   $(addprefix final-,$(FINAL_GOALS))
 
@@ -423,7 +424,7 @@ $(addprefix 1ghz-,$(FINAL_GOALS)): 1ghz-%:
 # database up to date.
 ECO_MAKE = $(MAKE) --no-print-directory REVISION=eco BASE_BUILD_DIR=$(BUILD_DIR)
 ECO_LAYOUT_GOALS = final views pin-order views-check signoff-checks scan-sim xsim check-targets compare signoff-run \
-  picture leakage-report spare-check equivalence eco-path-report
+  picture leakage-report spare-check equivalence eco-path-report reset-reach-layout
 .PHONY: $(addprefix eco-,$(FINAL_GOALS) gds)
 $(addprefix eco-,$(FINAL_GOALS) gds): eco-%:
 	$(if $(filter $*,$(ECO_LAYOUT_GOALS) gds),$(GRADE_MAKE) sources && $(GRADE_MAKE) spares)
@@ -464,14 +465,15 @@ ci-final-layout: ci-base-place ci-sources compare-bad-input
 	$(FINAL_CI_MAKE) compare-placed
 	$(FINAL_CI_MAKE) ci-early
 
-# The changed revision's bench, coverage and mutants run as the final revision's did. Its layout is made in metal
-# only on a routed database, which CI does not build.
+# The changed revision's bench, coverage and mutants run as the final revision's did, and its synthesized netlist is
+# held to the core reset's reach. Its layout is made in metal only on a routed database, which CI does not build.
 ECO_CI_MAKE = $(CI_MAKE) REVISION=eco BASE_BUILD_DIR=$(BUILD_DIR)
 .PHONY: eco-ci ci-eco-bench ci-eco-mutants
 eco-ci: ci-eco-bench ci-eco-mutants
 
 ci-eco-bench: ci-sources
 	$(ECO_CI_MAKE) ci-signoff CI_CHECKS=lock,design,bench,coverage
+	$(ECO_CI_MAKE) reset-reach
 
 ci-eco-mutants: ci-sources
 	$(ECO_CI_MAKE) ci-signoff CI_CHECKS=mutants CI_SIGNOFF_DIR=ci-mutants
