@@ -252,7 +252,9 @@ maintenance sweep, both resets, diagnostic reads, and scan shift and
 capture. The Liberty functions of the edited cones were evaluated for
 the valid bits, the flush register and read data bit 16. Seven faults
 were shown. An eighth (E8) was found later in the clock arrivals of the
-spare-cell database's sign-off.
+spare-cell database's sign-off, and four more (E9 to E12) in a later
+reading of the revision's RTL, bench and scan flow. E9 and E10 remain
+in releases 1.0 to 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +408,64 @@ spare-cell database's sign-off.
        spare flop with its clock as routed, and the next base-layer spin
        joins each spare flop to a net that drives registers alone.
      - The sign-off's clock arrivals (runs/eco.rst, Sign-off)
+   * - E9
+     - The ring reads ERRINFO. The core side has captured the request,
+       and the access completes at the next ``clk`` edge. ``rst_n`` falls
+       a few tens of picoseconds before that edge. The synchronizer
+       clears the core reset at once, and the register port's access
+       qualifier has the raw reset as a term, so the load enable of
+       ``core_ack``, ``access_pending`` and ``core_rdata``, which are not
+       reset, changes inside their setup window. ``core_ack`` can rise
+       while bits of ``core_rdata`` keep the previous read, and the ring
+       takes a word that is neither the value before the reset nor the
+       one after initialization. ``stage_data`` and its clock gate take
+       the same enable through the low-half write.
+     - Major
+     - Fixed in revision 0x0101: the term is removed, since
+       ``init_busy`` blocks the access from the next cycle. The flush
+       register, which took the reset through wcumissforce's next state,
+       is cleared by the reset. In the layout the reset is tied off at
+       the qualifier and joined again in front of the register-file
+       decode whose registers synthesis built to rely on it (runs/eco.rst,
+       runs fix-1 to fix-7).
+     - ``make eco-reset-reach`` and ``make eco-reset-reach-layout``,
+       which fail on the base revision's netlist
+       (``make reset-reach-bad-input``), and the sign-off's equiv, which
+       finds a register whose reset the change lost (run fix-6). A
+       zero-delay simulation cannot show the race
+   * - E10
+     - With wcuperrforce set, a walk of VMID 1 fills the walk cache with
+       bad parity. An operation for VMID 77 sweeps the walk cache, and the
+       sweep match takes any way with bad parity, so the way is
+       invalidated and nothing is logged. ERRMEM.wcuperr stays 0, although
+       sweeps do not check parity and the probe would have logged it.
+     - Minor
+     - Fixed in revision 0x0101: the sweep match no longer has the
+       parity term, and the probe finds, logs and invalidates the way.
+     - Bench test wc_parity_sweep, which fails on the earlier RTL
+   * - E11
+     - Tables changed without an invalidation leave two overlapping ways
+       in one main-TLB set, and a lookup hits both. The design logs a
+       multiple match, writes both ways invalid and walks, as specified,
+       but the bound property single_way_hit stops the simulation on
+       that lookup.
+     - Minor
+     - Fixed in the bench of revision 0x0101: single_way_hit holds while
+       the bench has changed no table without an invalidation, and
+       multiple_hit_removed checks that a multiple hit is logged, misses
+       and writes its ways invalid. The planted fault m96_no_overwrite is
+       still rejected.
+     - Bench test mtlb_stale_multiple, with the properties bound
+   * - E12
+     - The scan stitch keeps a synchronizer stage from the end of a
+       chain, and the floorplan check fails a chain that ends on one,
+       both by the substring ``u_sync``, which neither
+       ``u_reg_port.u_ack_sync`` nor ``u_reg_port.u_req_sync`` holds. A
+       chain 7 that ended on ``u_ack_sync.stage1`` would drive
+       ``scan_out[7]`` from a stage that can go metastable, and neither
+       would act.
+     - Minor
+     - Fixed: both match the reset and handshake synchronizers. No chain
+       of any layout ends on one, so no layout changed.
+     - ``make check-bad-input``, with a chain record that ends on
+       ``u_ack_sync.stage1``

@@ -269,6 +269,11 @@ Revision 0x0101). What changes for software:
   invalidate-all operation and waits for ``mt_done``.
 * ID.revision reads 0x0101, and 0x0100 on every earlier part. Software
   that must tell the parts apart reads it.
+* A core reset asserted while a register read completes no longer
+  returns a torn word, and a walk-cache parity error of another VMID is
+  no longer lost in a maintenance sweep (interface specification,
+  Revision 0x0101). On the earlier parts, software that resets the core
+  during register traffic reads again after initialization.
 
 For integration nothing changes: the LEF abstract, the pins, the pin
 order, the outline and the macro placement are those of release 1.2, and
@@ -280,7 +285,7 @@ by 211 cells in a faster flavour of the same footprint. Only metal and
 vias differ between that database and revision 0x0101.
 
 The margins that the top sees are those of release 1.2 within a few
-picoseconds. At sign-off with ``--record`` (run record-eco) revision
+picoseconds. At sign-off with both changes (run eco-signoff-4) revision
 0x0101 gave setup +26.6 ps at SS in the functional mode, hold +9.9 ps at
 FF in both modes, a static IR drop of 1.53% (10.7 mV) and 55.75 mW on the
 workload run, 1.08 mW of it leakage at TT. Its views read back within

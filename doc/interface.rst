@@ -1117,6 +1117,14 @@ says. Ports, pins, timing and all else are those of the final revision
 above, at the 1 GHz part's clock. ID.revision reads 0x0101, where every
 earlier part reads 0x0100.
 
+Revision 0x0101 also keeps two rules of this specification that the
+earlier parts break. A core reset asserted at the completing edge of a
+register read returns the value before the reset or after
+initialization, where an earlier part can acknowledge a word of neither.
+A maintenance sweep keeps a walk-cache way with bad parity of a VMID that
+the operation does not name, so the probe that meets it logs the error,
+where an earlier part invalidates it without a log.
+
 The flush removes only the micro-TLB's translations. The main TLB and
 the walk cache keep theirs, and walks in flight finish and refill as
 usual, so later lookups are answered from the main TLB where it holds

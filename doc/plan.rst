@@ -132,13 +132,18 @@ Clocks, resets and scan
 * Each reset is synchronized in its own domain, asserted asynchronously
   and released on the second clock edge. Every other register uses a
   synchronous reset, because the kit's scan flops have no asynchronous
-  reset. Only control state is reset.
+  reset. Only control state is reset. Because the synchronized core reset
+  still asserts asynchronously, it may reach the data or enable of a
+  register only where it resets that register (``make eco-reset-reach``
+  holds revision 0x0101's netlists to this).
 * Scan is full scan with seven chains on ``clk`` and one on ``reg_clk``,
   never mixed. The flops are swapped for scan flops after the floorplan
   and stitched by location after a first global placement. ``scan_en``
   drives the clock gates' test enable, ``scan_mode`` bypasses the reset
-  synchronizers, and shift runs at 100 MHz on both clock ports. The chain
-  lengths are in the run records under runs/.
+  synchronizers, and shift runs at 100 MHz on both clock ports. No chain
+  ends on a synchronizer stage, which could drive its ``scan_out`` pin
+  while it resolves. The chain lengths are in the run records under
+  runs/.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -413,7 +418,8 @@ unclocked, and a change can use the flop without routing a clock to it.
 Its D input is tied, so it launches and captures nothing. The added pin
 and wire make its leaf a little later, which cost up to 3 ps of setup
 on paths launched there, and the stage's setup repair recovers it (run
-spares-5). The spare flops are on no scan chain and have no reset.
+spares-5). The spare flops are on no scan chain and have no reset; a
+change that needs one cleared gives it the reset through its D.
 Ten of those nets also drive clock gates and other leaf buffers, so ten
 spare flops are clocked 91 to 176 ps ahead of the registers' mean at SS;
 the other 26, the one that revision 0x0101 uses among them, are within

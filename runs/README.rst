@@ -620,6 +620,120 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - as runs freeze-2, final-4, leak-2, spares-5 and eco-16
      - n/a
      - n/a
+   * - fix-rebuild
+     - d590dce
+     - every layout built again after the scan stitch's synchronizer rule changed; DEFs byte-identical to
+       freeze-2, final-4, 1ghz-12, leak-2, spares-5 and eco-16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as those runs
+     - n/a
+     - n/a
+   * - fix-1
+     - before 59f718e
+     - second metal-only change on eco-16: ties at the access qualifier's reset and both sweep matches' parity;
+       the reset check fails on 37 registers whose reset synthesis built through the qualifier
+     - +22.94
+     - 0
+     - +10.64
+     - 1 (0)
+     - 0
+     - 46,299 synthesized again (60,923 routed)
+     - 6,765
+     - 59.8%
+   * - fix-2
+     - before 59f718e
+     - reset-free copy of the qualifier from its terms, two spare ORs beside the split
+     - +5.69
+     - n/a
+     - +10.64
+     - 1 (0)
+     - 0
+     - as fix-1
+     - 6,765
+     - 59.8%
+   * - fix-3
+     - before 59f718e
+     - the same, each OR next to its terms' drivers
+     - +20.32
+     - 0
+     - +10.64
+     - 1 (0)
+     - 0
+     - as fix-1
+     - 6,765
+     - 59.8%
+   * - fix-4
+     - before 59f718e
+     - the terms read through their inverters (AND and NAND)
+     - +19.92
+     - 0
+     - +10.64
+     - 1 (0)
+     - 0
+     - as fix-1
+     - 6,765
+     - 59.8%
+   * - fix-5
+     - before 59f718e
+     - fix-4 with ``init_busy`` read at the split
+     - +19.95
+     - 0
+     - +10.64
+     - 1 (0)
+     - 0
+     - as fix-1
+     - 6,765
+     - 59.8%
+   * - fix-6
+     - 59f718e
+     - fix-1 with the reset joined again through a spare OR in front of the register-file decode; both reset
+       checks pass (DEF md5 a7ece69f)
+     - +22.94
+     - 0
+     - +10.64
+     - 1 (0)
+     - 0
+     - as fix-1
+     - 6,765
+     - 59.8%
+   * - eco-signoff-3
+     - 59f718e
+     - sign-off of fix-6, stopped after equiv failed on ``u_regs.regime_drain``, whose reset was lost
+     - n/a
+     - n/a
+     - n/a
+     - 1 (0)
+     - 0
+     - 46,299 synthesized again (60,923 routed)
+     - 6,765
+     - 59.8%
+   * - fix-7
+     - after 59f718e
+     - fix-6 with the reset joined again for all 38 registers that lose it, at two pins; ``--only equiv`` passes
+       (DEF md5 e8a95f65)
+     - +22.94
+     - 0
+     - +10.64
+     - 1 (0)
+     - 0
+     - as fix-1
+     - 6,765
+     - 59.8%
+   * - eco-signoff-4
+     - 7c15926
+     - sign-off of fix-7 (base layers frozen against spares-5): SIGNOFF PASS, 30 checks; own checks passed
+     - +26.6
+     - 0
+     - +9.9
+     - 1 (0)
+     - 0
+     - 46,411 synthesized again (60,923 routed)
+     - 6,765
+     - 59.8%
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its

@@ -165,6 +165,124 @@ below 20     0 / 0 / 0                  0 / 0 / 0                  0 / 0 / 0
 No cell fell below +20 ps in the flow's timing at either stage. The spares join the 500-and-up bin, where their
 tied inputs leave them.
 
+The second metal-only change (runs fix-1 to fix-7)
+--------------------------------------------------
+
+Three faults of revision 0x0101 were mended after its sign-off, in eco/reset_sweep.patch (doc/design_review.rst, E9
+to E12):
+
+- The register port qualified an access with the raw core reset, which its synchronizer asserts asynchronously.
+  The qualifier is the load enable of ``core_ack``, ``access_pending``, ``core_rdata`` and, through the low-half
+  write, ``stage_data`` and its clock gate, and none of those is reset, so a reset asserted just before the
+  completing edge could leave them split between their old and new values. The term goes, because ``init_busy``
+  blocks the access from the next cycle.
+- The flush register takes the core reset through wcumissforce's next state, so the reset now clears it too.
+- A walk-cache sweep matched any way with bad parity and invalidated it unlogged, whatever its VMID. That term goes.
+
+``scripts/check_reset_reach.py`` holds a netlist to the rule that the core reset reaches the data or enable pin of a
+register only where it clears that register (``make reset-reach``). On the base revision's synthesized netlist it
+fails on the 67 registers and the clock gate of the access qualifier (``make reset-reach-bad-input``), and on
+revision 0x0101's layout before this change also on the flush register::
+
+    FAIL u_reg_port.core_ack$_DFFE_PP_: the core reset reaches D, which it does not clear
+    FAIL u_regs.u_stage_gate.u_icg: the core reset reaches ENA and does not hold the gate open
+    1092 register and clock-gate pins reached by the core reset from _009339_: 1015 registers cleared by it, 9 clock gates held open, 68 not
+
+Stage 9_fix (``make eco-gds``, flow/eco_fixes.tcl) reads the database of run eco-16 and rewires it; the points come
+from scripts/eco_fix_points.py, which finds them by function on that database's netlist. The parity pins of the two
+sweep matches were tied off in every run (way 0's OAI21 to 1 through a spare inverter on a tie net, way 1's AO21 to
+the nearest tie net), and the flush register's D takes the reset through a spare OR beside ``scan_en``. The runs
+differ in the access qualifier:
+
+=======  =========================================================================================  ===========
+Run      Access qualifier                                                                           Setup
+=======  =========================================================================================  ===========
+fix-1    the reset pin of the qualifier's OR3 tied to 0                                             +22.94
+fix-2    a copy of the inverse qualifier from its three terms, two spare ORs beside the split       +5.69
+fix-3    the same, each OR next to the drivers of its terms                                         +20.32
+fix-4    the terms read through the inverters on them, NAND of the inverses                         +19.92
+fix-5    fix-4 with ``init_busy`` read from its buffered net at the split                           +19.95
+fix-6    fix-1, and the reset joined again through a spare OR in front of the register-file decode  +22.94
+fix-7    fix-6, with the reset joined again for every register that loses it                        +22.94
+=======  =========================================================================================  ===========
+
+Run fix-1 met timing, but its layout failed the reset check on 37 registers that the reset does clear in the RTL:
+``errmem[40]``, ``[42]`` and ``[44]``, ``g_regime[3].value[31:0]`` and ``memctl_entries[2]`` and ``[3]``. Synthesis
+had built their reset from the qualifier being low in reset, for example ``memctl_entries[2]``'s D as
+AO32(not written, reset released, Q; staged data, written), with no reset on the write term. Tied off at the source,
+the reset would no longer win over a write in the edge where it asserts, so the netlist would differ from the RTL.
+Runs fix-2 to fix-5 kept the qualifier for those registers and built a reset-free copy for the 67 others, but every
+copy took timing from the register port's critical paths, whose terms have +27 to +31 ps: 40 um more wire on the
+BUFx2 after ``access_pending`` (fix-2), 12 um (fix-3), 0.4 fF of coupling on an INVx1 net of the diagnostic read-out
+from the copy's wire west of the split (fix-4), or 11 um on the INVx3 of ``init_busy`` (fix-5). Run fix-6 turns it
+round: the qualifier loses the reset for all its loads, and the one net of its fanout that leads only to the 37
+registers (the inverse qualifier at pin C of the decode's OR4) takes it with the reset joined again by a spare OR
+next to that gate, from a net of the reset's buffer tree beside it. The finder checks that this gives the net as it
+was for every value of the qualifier's terms, in reset and out of it.
+
+The sign-off of run fix-6 (run eco-signoff-3) failed equiv on one register::
+
+    FAIL  equiv        5 of 6 items passed, 804 s
+            fail registers: 1 of 9462 registers' next states differ from the synthesised netlist: u_regs.regime_drain
+
+``regime_drain``'s D is AND2(qualifier, regime write), so its reset came through the qualifier alone. With the
+reset tied off there, the reset no longer reaches it, and both the finder, which counted only registers that the
+reset still reached and no longer cleared, and the reset check, which looks only at what the reset reaches, missed
+it. Run fix-7's finder counts every register that the reset clears as laid out and no longer clears with the tie:
+38, reached through two pins of the inverse qualifier, the decode's OR4 and the inverter in front of
+``regime_drain``'s AND, which the same spare OR now drives. ``signoff run signoff/dtlb-1ghz-eco.toml --only equiv``
+then passed (6 of 6 items). A register that loses its reset is therefore found by equivalence, not by the reset
+check.
+
+Run fix-7 is the changed revision (DEF md5 e8a95f65). It changes 8 cells, 3 of them spares (507 left besides the 36
+tie cells), and 13 nets:
+
+==================  =========  =======================================================================
+Cell                Master     Use
+==================  =========  =======================================================================
+remap19534          OR3x2      B tied to 0: the core reset out of the access qualifier
+spare_31_11_OR2x2   OR2x2      the inverse qualifier with the core reset joined again
+_055495_            OR4x2      C on that net, for the register-file decode
+rebuffer15913       INVx1      A on that net, for ``regime_drain``
+_072555_            OAI21x1    B tied to 1: parity out of walk-cache way 0's sweep match
+spare_26_13_INVx2   INVx2      the tie-high of way 0, from a spare tie net
+_072781_            AO21x1     B tied to 0: parity out of walk-cache way 1's sweep match
+spare_34_11_OR2x2   OR2x2      ``scan_en`` or the core reset, into the flush register's NOR
+==================  =========  =======================================================================
+
+The router joined the new pins in the incremental route with no violation left. The flow's worst setup slack at SS
+stayed at +22.94 ps and hold at +10.64 ps. Over the 88 nets that the two changes touched, ``make eco-eco-path-report``
+gives setup of at least +30.99 ps at SS (way 1's parity net), +250.03 ps at TT and +365.25 ps at FF, and hold of at
+least +80.97, +50.95 and +35.75 ps, the same with ``scan_en`` free; runs/eco-paths.tsv now holds that table. The
+reset check passes on this layout (``make eco-reset-reach-layout``)
+and on the changed RTL synthesized again (``make eco-reset-reach``, 1,024 pins and 1,015 registers)::
+
+    1025 register and clock-gate pins reached by the core reset from _009339_: 1016 registers cleared by it, 9 clock gates held open, 0 not
+    PASS
+
+The scan chains were not touched by either change. The last flop of each chain of this layout, traced back from
+each ``scan_out`` pin through its port buffers, is the one that the stitch recorded, and none is a synchronizer
+stage:
+
+=====  ============  ===================================================
+Chain  Clock         Last flop
+=====  ============  ===================================================
+0      clk           ``u_port1.rs_pa[1]``
+1      clk           ``u_port1.rs_pa[21]``
+2      clk           ``u_port0.rs_tag[4]``
+3      clk           ``u_mtlb.fill_entry_held[105]``
+4      clk           ``u_walk_unit.u_maf.g_entry[1].walk_q[32]``
+5      clk           ``u_regs.g_regime[2].value[30]``
+6      clk           ``u_walk_unit.u_walk_cache.result_next[33]``
+7      reg_clk       ``u_reg_port.request_wdata[0]``
+=====  ============  ===================================================
+
+The stitch's rule against a synchronizer at a chain's end, and the floorplan check's test of it, had matched the
+substring ``u_sync``, which neither ``u_reg_port.u_ack_sync`` nor ``u_reg_port.u_req_sync`` holds. Both now match
+the reset and handshake synchronizers, the check rejects a chain record that ends on ``u_ack_sync.stage1``
+(``make check-bad-input``, accepted before), and every routed DEF of the base, final and 1 GHz revisions and of the
+spare-cell database came out byte-identical after the change (run fix-rebuild).
+
 Equivalence
 -----------
 
@@ -242,3 +360,33 @@ SS). Run eco-signoff-1, on run eco-12's layout, had failed electrical on the str
 The changed revision's bench, coverage and mutants ran in run eco-rtl-2 (``--only lock,design,bench,coverage,mutants``,
 4 threads): all passed, the seven new tests in two of the twelve bench runs, and the mutants with the survivors of
 the final revision. Run eco-rtl-1 had failed design, with 14 bench runs against the limit of 12.
+
+Run eco-signoff-4 (commit 7c15926, ``make eco-signoff-run SIGNOFF_THREADS=8``, 18 min for the sign-off and 5 min for
+the own checks) signed off run fix-7's layout, the changed revision with both metal-only changes, in one run: SIGNOFF
+PASS, 30 checks passed, record among them (every figure within 2% of the rows of run record-eco), and antenna,
+rebuilt, levels and faults not applicable. ``base_layers`` stayed frozen against the spare-cell database, with 0
+cells added, moved or resized and 131 nets rerouted. Its own checks all passed: the DEF comparison, the views' read
+back (slow view's leakage 1.4541 mW), the bound properties over the twelve bench runs and the 11 planted faults, the
+spare check, scan shift through the eight chains over 1,596 cycles, the four-state reset, the targets, and both reset
+checks.
+
+==============================  ==================  ==================
+Figure                          Run record-eco      Run eco-signoff-4
+==============================  ==================  ==================
+Setup at SS, functional         +26.6 ps            +26.6 ps
+Setup at TT and FF              +163.4, +219.0 ps   +161.9, +219.0 ps
+Hold at FF, both modes          +9.9 ps             +9.9 ps
+Shift setup at SS               +710.4 ps           +710.5 ps
+Static IR drop, VDD             1.53% (10.7 mV)     1.53% (10.7 mV)
+Power, workload run, TT         55.75 mW            55.75 mW
+Coverage, lines and branches    99.7%, 97.1%        99.7%, 97.3%
+Mutants, all and control        28 of 30, 15 of 20  28 of 30, 16 of 20
+Clock skew, port skew at SS     187.4, 11.9 ps      187.4, 11.9 ps
+Nets rerouted                   121                 131
+Leakage at SS, TT, FF (timer)   1.4541, 1.0771,     1.4541, 1.0771,
+                                1.0579 mW           1.0579 mW
+==============================  ==================  ==================
+
+The worst path at SS now runs from the walker's ``exe_index[0]`` to an address pin of walk-cache way 1's tag macro,
+through the macro's typical-only view, so it is an estimate. The leakage is that of ``make eco-leakage-report`` on
+the same build (stage 9_fix).

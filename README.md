@@ -16,14 +16,16 @@ final revision, RTL and bench unchanged, laid out again for a 1.000 ns core cloc
 Release 1.2 recovers its leakage on the same layout, with cells swapped to slower threshold-voltage flavours of the
 same footprint where the slack allows. Revision 0x0101 is that layout with 576 spare cells added to its base layers
 and a late change of the specification made on them in metal only: a change of MEMCTL.wcumissforce flushes the
-micro-TLB, and ID.revision reads 0x0101.
+micro-TLB, and ID.revision reads 0x0101. A second metal-only change on the same base layers mends two faults that
+the earlier parts keep: a register read that a core reset could tear, and a walk-cache parity error that a
+maintenance sweep removed without a log.
 
 ![Floorplan of revision 0x0101, cells coloured by unit: lookup ports and micro-TLB in the west, main-TLB ways on the south edge with the replay queues in their channels, the crossing boxes empty above the ways, walker and walk cache in the north, results in the east, and the 36 spare clusters in black](doc/layout.png)
 
 ## Targets and results
 
-Figures of revision 0x0101 are those of runs record-eco and record-eco-2 (a build of commit c9a9e97 and the
-netlist of commit fc59a24, not yet released), with its leakage from `make eco-leakage-report` on the same build.
+Figures of revision 0x0101 are those of run eco-signoff-4 (the layout of commit 7c15926, with both metal-only
+changes, not yet released), with its leakage from `make eco-leakage-report` on the same build.
 Figures of the 1 GHz revision are those of release 1.2, from run release-4 (commit dbc91e3, a clean clone, with its
 leakage report run in the same clone after the sign-off), those of the final revision from run final-4
 (commit 23d6be5), those of the base revision from run freeze-2 (commit 24bd3c2); see `runs/`. Paths through the macros and the macros' power rest on their typical-only timing view
@@ -31,7 +33,7 @@ with a 10% derate, so those figures are estimates.
 
 | Target | Required | Revision 0x0101 | 1 GHz revision | Final revision | Base revision | Source |
 |---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns); 1 GHz (1.000 ns) for the 1 GHz revision, with +20 ps kept after its leakage recovery | +26.6 ps (functional), +710.4 ps (shift) | setup slack +22.9 ps (functional), +710.2 ps (shift); +66.4 ps in release 1.1 | +73.7 ps, +785.8 ps | +86.3 ps, +800 ps | sign-off timing |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 900 MHz (1.111 ns); 1 GHz (1.000 ns) for the 1 GHz revision, with +20 ps kept after its leakage recovery | +26.6 ps (functional), +710.5 ps (shift) | setup slack +22.9 ps (functional), +710.2 ps (shift); +66.4 ps in release 1.1 | +73.7 ps, +785.8 ps | +86.3 ps, +800 ps | sign-off timing |
 | Hold at FF, 8 ps uncertainty | no negative slack | +9.9 ps (both modes) | +9.9 ps (both modes) | +6.9 ps | +10.0 ps | sign-off timing |
 | Register clock, asynchronous | 100 MHz | met | met; crossings through two-flop synchronizers, 1 ns bounds | met | met | sign-off timing and crossings |
 | Modes | functional and scan shift | the same | both timed at SS, TT and FF | the same | the same | sign-off timing |
@@ -40,17 +42,17 @@ with a 10% derate, so those figures are estimates.
 | Outline | about 1.6:1, long side east-west, 50% utilization of the base netlist | frozen; 59.8% routed | frozen: die 209.74 x 131.76 um (27,635 um2, goal at most 27,640), core 207.58 x 129.60 um; 59.6% routed | 58.5% routed | derived at freeze: 50.0% with the base netlist, 56.1% routed | `make check-targets`, sign-off placement |
 | Same outline, pins and macros as the base | unchanged | the same, and the base layers of the spare-cell database | 0 changes of outline, 641 pins, pin order and 8 macros | the same | reference | sign-off frozen, `make 1ghz-compare` |
 | Layers | M1 to M7 signals, M8 and M9 power | the same | signals on M2 to M7, straps on M8 and M9 | the same | the same | sign-off routing |
-| Global routing | no overflow before detailed routing | no overflow in the change's incremental route, 121 nets rerouted | 1 edge after the first pass, 0 after the repairs (4 and 10 in run 1ghz-1) | 0 edges after the first pass | 109 edges | flow log, `runs/1ghz.rst` |
+| Global routing | no overflow before detailed routing | no overflow in the changes' incremental routes, 131 nets rerouted | 1 edge after the first pass, 0 after the repairs (4 and 10 in run 1ghz-1) | 0 edges after the first pass | 109 edges | flow log, `runs/1ghz.rst` |
 | Static IR drop | 3% per rail | 1.53% (10.7 mV) | 1.53% (10.7 mV), fed at the block's M9 pins | 1.44% | 1.59% | sign-off ir |
 | Micro-TLB hit latency | at most 4 cycles | 3 | 3 cycles | 3 | 3 | bench run workload |
 | Main-TLB hit latency | at most 8 cycles | 7 | 7 cycles | 7 | 7 | bench run workload |
 | Translations per cycle on micro-TLB hits | 2 | 2.0 | 2.0 | 2.0 | 2.0 | bench run workload |
 | Main-TLB lookups per cycle | 1 | 1.0 | 1.0 | 1.0 | 1.0 | bench run workload |
 | Walks in flight | 8 | 8 | 8 | 8 | 8 | bench run workload |
-| Cells | about 48,000 base, about 52,000 final (ceilings 96,000 and 104,000) | 46,264 synthesized again, 60,923 routed, 576 of them spares | 46,411 synthesized, 60,347 routed | 46,633 and 56,782 | 41,935 and 50,698 | sign-off size, placement |
+| Cells | about 48,000 base, about 52,000 final (ceilings 96,000 and 104,000) | 46,411 synthesized again, 60,923 routed, 576 of them spares | 46,411 synthesized, 60,347 routed | 46,633 and 56,782 | 41,935 and 50,698 | sign-off size, placement |
 | DRC, LVS | clean | the same, 21 rules | DRC: no marker outside the 20 rules that stock blocks break, on the 59 of 294 windows that the command draws; LVS clean with the macros as black boxes | the same, 19 rules | the same, 17 rules | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 99.7%, 97.1% | 99.7% of lines, 97.0% of branches | 99.7%, 97.0% | 99.7%, 96.7% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20 | 28 of 30, 15 of 20, the same survivors as the final revision | 28 of 30, 15 of 20; 92 and 108 are answered by a proof that replay-queue entry 7 is never allocated (`make queue-proof`), the other five by bound assertions that hold over the bench's twelve runs, which is a check over those runs and not a proof (`runs/mutants.rst`) | 28 of 30, 16 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.7%, 97.3% | 99.7% of lines, 97.0% of branches | 99.7%, 97.0% | 99.7%, 96.7% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | 28 of 30, 15 of 20, the same survivors as the final revision | 28 of 30, 15 of 20; 92 and 108 are answered by a proof that replay-queue entry 7 is never allocated (`make queue-proof`), the other five by bound assertions that hold over the bench's twelve runs, which is a check over those runs and not a proof (`runs/mutants.rst`) | 28 of 30, 16 of 20 | sign-off mutants |
 | Power | reported | 55.75 mW, 50.8 mW | 55.7 mW on the workload run, 50.8 mW of it in the macros (56.0 mW in release 1.1) | 53.0 mW, 48.6 mW | 52.8 mW | sign-off power |
 | Leakage at the hot corner, SS 0.63 V 100 C | reported for the chip's leakage budget | 1.454 mW (1.445 mW in release 1.2; the spares add 9 uW); 1.077 mW at TT, 1.058 mW at FF | 1.45 mW, 0.41 mW of it in standard cells (2.43 and 1.40 mW in release 1.1); 1.08 mW at TT, 1.06 mW at FF | 1.79 mW, 0.76 mW; 1.11 and 1.08 mW | not measured | `make 1ghz-leakage-report`, `runs/leakage.rst` |
 
@@ -58,16 +60,25 @@ with a 10% derate, so those figures are estimates.
 
 The base and final revisions and the 1 GHz revision with its leakage recovered are signed off and released (release
 1.2). The spare-cell database gave SIGNOFF PASS in run record-spares, on a build made afresh from commit c9a9e97.
-Revision 0x0101, made in metal only on that database, passed every check of the sign-off on the same build, but over
-two runs: run record-eco failed size, equiv and gatesim because the build lacked the resynthesized netlist that they
-read (a fault of `make eco-gds`, mended in commit fc59a24), and run record-eco-2 passed those three (`--only`). No
-single run has given it SIGNOFF PASS yet. Release 1.3, one clean run of all five with the `--release` sign-off of
-revision 0x0101, would give it, and is not done. Run release-5 (commit f594bde,
-`runs/release.rst`) rebuilt every layout from a clean clone, each routed DEF byte-identical to the earlier runs', and
-started the five sign-offs and the `--release` one side by side; it was stopped 1 h 25 min later, with 9 to 15
-checks passed in each and none failed, because at that pace it could not end within the time that was left for it.
+Revision 0x0101, made in metal only on that database in two changes, gave SIGNOFF PASS in one run, run
+eco-signoff-4 on the layout of commit 7c15926, and its own checks passed. Release 1.3, a clean run of all five
+sign-offs with the `--release` sign-off of revision 0x0101, is not done yet.
 
-- Revision 0x0101 (`runs/eco.rst`): a stage after the leakage recovery (`make 1ghz-spares`) placed 36 clusters of 16
+- Revision 0x0101's second change (`runs/eco.rst`, runs fix-1 to fix-7, eco/reset_sweep.patch) mends three faults
+  that a reading of the delivered revision found (doc/design_review.rst, E9 to E12): the register port qualified an
+  access with the raw core reset, which reached the enables of unreset read-data and handshake registers, the flush
+  register was not cleared by the core reset that reached it, and a walk-cache sweep invalidated any way with bad
+  parity without a log. A stage after the first change (9_fix) ties off the reset in the access qualifier and the
+  parity term in both ways' sweep matches, and joins the reset again, through one spare OR, in front of the 38
+  registers that synthesis had let rely on the qualifier being low in reset. It changes 8 cells, 3 of them spares,
+  and 13 nets, and leaves the flow's setup at +22.94 ps and hold at +10.64 ps. A new check
+  (`scripts/check_reset_reach.py`, `make eco-reset-reach` and `make eco-reset-reach-layout`) holds the synthesized
+  netlist and the layout to the rule that the core reset reaches the data or enable pin of a register only where it
+  clears it; it fails on the base revision's netlist. Two bench tests, wc_parity_sweep and mtlb_stale_multiple,
+  cover the sweep and a multiple match from tables changed without an invalidation, which the bound property
+  single_way_hit had refused. The scan stitch's rule against ending a chain on a synchronizer stage, and the
+  floorplan check's test of it, now match the synchronizers' names; no chain of any layout ended on one.
+- Revision 0x0101's spare cells and first change (`runs/eco.rst`): a stage after the leakage recovery (`make 1ghz-spares`) placed 36 clusters of 16
   LVT spare cells, 576 cells or 0.95%, into free sites of the release 1.2 layout, spread by bisection of the logic
   (doc/plan.rst, Spare cells), and moved no cell. Its database passed every sign-off check with the placement frozen
   against release 1.2 (run record-spares, which wrote its record): setup +26.5 ps at SS, hold +9.9 ps at FF, 9.3 uW
@@ -76,9 +87,10 @@ checks passed in each and none failed, because at that pace it could not end wit
   their scan mux, because any gate in front of their D pins missed the guard (runs eco-1 to eco-16). With
   `base_layers` frozen against the spare-cell database its sign-off checks gave setup +26.6 ps at SS and hold +9.9 ps
   at FF (runs record-eco and record-eco-2, which wrote its record), and its own checks passed, scan shift through the eight
-  chains and four-state reset included. The changed paths keep +31.3 ps of setup at SS and +35.8 ps of hold at FF;
-  510 spares are left besides the 36 tie cells. Seven new bench tests of the flush and the revision field pass on
-  the changed RTL and fail on the unchanged one, and CI runs the revision's bench, coverage and mutants.
+  chains and four-state reset included. After both changes the touched paths keep +31.0 ps of setup at SS and
+  +35.8 ps of hold at FF, and 507 spares are left besides the 36 tie cells. Seven bench tests of the flush and the
+  revision field pass on the changed RTL and fail on the unchanged one, and CI runs the revision's bench, coverage
+  and mutants.
 - Release 1.2: a stage after routing (`make 1ghz-vt-recovery`) swapped 49,625 cells to slower flavours of the same
   footprint, to +25 ps of setup at SS in the flow's timing, and the routed DEF before it is still byte-identical to
   run 1ghz-12's. The leakage at the hot corner fell from 2.43 to 1.45 mW, 1.40 to 0.41 mW in the standard cells, and
@@ -115,20 +127,23 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | Spare-cell database (1 GHz revision with 576 spares in its base layers) | `edadd5855adea891a9d0fee04f4936617f2fff58` | run spares-signoff-2 on run spares-5's layout (DEF md5 b2ad1781); run record-spares on the same layout rebuilt at commit c9a9e97 |
 | Revision 0x0101 (the wcumissforce flush, in metal only on the spare-cell database) | `b262ff7885b4f33b4d78803d618971207dd1d77f` | run eco-signoff-2 on run eco-16's layout (DEF md5 6c1cdc98); runs record-eco and record-eco-2 on the same layout rebuilt at commit c9a9e97 |
 | Release 1.3 candidate (every revision, with the record of the spare-cell database and revision 0x0101) | `f594bde2b6b3ee0b121fef618ef69be8356d62a7` | none yet: run release-5 from a clean clone rebuilt every layout byte-identical and was stopped during the sign-offs |
+| Revision 0x0101 with its second change (access qualifier, sweep parity, flush register reset) | `7c159260f4e284b1328e3540f47f14e1433199a3` | run eco-signoff-4 on run fix-7's layout (DEF md5 e8a95f65), SIGNOFF PASS in one run, own checks passed |
 
 Open:
 
-- Release 1.3 has not been run to its end, and with it no single run has yet given revision 0x0101 SIGNOFF PASS:
-  run release-5 was stopped (Status). Its sign-offs ran five at a time at
-  three threads each and filled the machine's 47 GiB, with up to 11.6 GiB in swap; `make signoff` now runs three at a
-  time by default, and the `--release` sign-off is to follow it or run beside it as a fourth.
-- CI passed in 1,285 s (21.4 min) on a clean clone of commit 8250f17 with an empty HOME and the machine otherwise
-  idle, over the 20-minute aim; on a clean clone of commit fedee4e it had taken 16.5 min. Its longest parts are the
-  bench and the mutants of revision 0x0101, which ran 1,232 s and 1,278 s side by side with the rest, against 711 s
-  for the final revision's bench. Their load was not balanced again.
+- Release 1.3 has not been run. Run release-5 was stopped during its sign-offs (`runs/release.rst`).
+- Releases 1.0 to 1.2 keep two faults that revision 0x0101 mends (E9 and E10): a core reset asserted at the
+  completing edge of a register read can acknowledge a torn word, and a maintenance sweep invalidates a walk-cache
+  way with bad parity of any VMID without logging it. The base, final and 1 GHz revisions fail the reset check for the
+  first, and their RTL is frozen.
+- The reset check looks only at the registers that the core reset reaches, so it cannot see a register whose reset a
+  change has lost; the sign-off's equiv check found the one case (run fix-6).
+- CI passed in 1,327 s (22.1 min) at the last landing, over the 20-minute aim. Its longest parts are the bench and
+  the mutants of revision 0x0101.
 - The flush register of revision 0x0101 is a spare flop on no scan chain, so scan test neither loads nor observes it,
   and stuck-at faults on it, on the keep trunk and on the valid bits' SE select are not covered by scan. No capture
-  simulation of the changed netlist was run. The spare flops have no reset, and a later change that uses one meets
+  simulation of the changed netlist was run. The spare flops have no reset pin, so the flush register is cleared
+  through its D, and a later change that uses one meets
   the same limits (doc/design_review.rst, E1 and E6).
 - The project's own equivalence job on a routed netlist (revision 0x0101's) ended inconclusive; the sign-off's equiv
   and rtl checks prove that netlist against the changed RTL.
@@ -195,7 +210,7 @@ Earlier releases, 1.0 and 1.1, are recorded in `runs/release.rst`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the base revision's RTL, frozen, one module per file, with SRAMs, clock gates and synchronizers behind wrappers |
-| `eco/` | the final revision's patch to `rtl/` and `tb/`, and the design files of the final and 1 GHz revisions |
+| `eco/` | the final revision's patch to `rtl/` and `tb/`, revision 0x0101's two patches on top of it, and the design files of the final and 1 GHz revisions and of revision 0x0101 |
 | `tb/` | testbench, reference model, scan and reset benches, models of the macros and the clock gate |
 | `model/`, `formal/` | Murphi models of the replay and maintenance ordering, and the replay-queue proof |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
@@ -216,11 +231,11 @@ OpenSTA, Verilator, KLayout, Python 3, SymbiYosys with Yosys and the Yices solve
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, at about eight threads: lock, design, and placement with its checks for all three revisions, bench and coverage for the base and final revisions and for revision 0x0101, mutants for revision 0x0101, the equivalence proof, the DEF comparison and the early sign-off for the final and 1 GHz revisions, the replay-queue proof with its bad input, and the bad inputs of the own checks |
+| `make ci` | the test command, at about eight threads: lock, design, and placement with its checks for all three revisions, bench and coverage for the base and final revisions and for revision 0x0101, mutants for revision 0x0101, the equivalence proof, the DEF comparison and the early sign-off for the final and 1 GHz revisions, the replay-queue proof with its bad input, the core reset's reach on revision 0x0101's synthesized netlist, and the bad inputs of the own checks |
 | `make views` | synthesis to GDS and the hand-off views, in `build/views/` (`make views-check` reads them back) |
 | `make signoff` | every layout from a clean checkout, then each with the sign-off command and the own checks, up to `SIGNOFF_LANES` (3) at a time, each at `SIGNOFF_THREADS` threads, the longest first: revision 0x0101, the spare-cell database, the 1 GHz revision, the final and base revisions |
 | `make signoff-checks` | scan shift, four-state reset and the target checks on the latest layout (`make final-signoff-checks` adds the DEF comparison, the view read-back, the bound properties and the planted faults) |
-| `make final-*`, `make 1ghz-*`, `make eco-*` | the same goals for the final revision in `build/final/`, the 1 GHz revision in `build/1ghz/` and revision 0x0101 in `build/eco/`. `make 1ghz-gds` ends with the leakage recovery (`make 1ghz-vt-recovery`) and the GDS merge after it, `make 1ghz-spares` adds the spare cells, and `make eco-gds` makes the metal-only change on them |
+| `make final-*`, `make 1ghz-*`, `make eco-*` | the same goals for the final revision in `build/final/`, the 1 GHz revision in `build/1ghz/` and revision 0x0101 in `build/eco/`. `make 1ghz-gds` ends with the leakage recovery (`make 1ghz-vt-recovery`) and the GDS merge after it, `make 1ghz-spares` adds the spare cells, and `make eco-gds` makes the two metal-only changes on them |
 | `make model`, `make queue-proof` | the Murphi models, and the replay-queue proof with its covers |
 | `make eco-picture` | `doc/layout.png` from revision 0x0101's layout (`make 1ghz-picture` and `make final-picture` draw the earlier layouts) |
 
@@ -233,4 +248,6 @@ run records that use them.
 
 `make final-*` applies `eco/final.patch` to a copy of the frozen sources and lays the result out in the base
 revision's outline, pins and macro placement (`runs/final.rst`). `make 1ghz-*` builds the same sources with
-`CORE_PERIOD=1000`, a 1,000 ps core period (`runs/1ghz.rst`).
+`CORE_PERIOD=1000`, a 1,000 ps core period (`runs/1ghz.rst`). `make eco-*` adds `eco/memctl_flush.patch` and
+`eco/reset_sweep.patch` to the same sources, and makes their layout in metal only on the 1 GHz revision's
+spare-cell database (`runs/eco.rst`).
