@@ -13,7 +13,7 @@ flow_eco_change = $(VT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_flush.tcl RUN_LOG
 # The second change is made on the database of the first. Argument: stage.
 flow_eco_fixes = $(VT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_fixes.tcl RUN_LOG_NAME_STEM=$(1) \
   ECO_INPUT_DB=$(FLOW_RESULTS)/8_eco.odb ECO_INPUT_SPEF=$(FLOW_RESULTS)/8_eco.spef ECO_OUTPUT=$(FLOW_RESULTS)/$(1) \
-  ECO_POINTS=$(FLOW_RESULTS)/$(1).points.tsv ECO_TAP_MARGIN=$(ECO_TAP_MARGIN)
+  ECO_POINTS=$(FLOW_RESULTS)/$(1).points.tsv
 
 # The changed revision's views and checks read the database after the last change.
 ifeq ($(REVISION),eco)
