@@ -601,14 +601,11 @@ $(STAMPS)/8_eco: FORCE
 	$(call run_stage,8_eco,$(SPARES_DB).odb $(SPARES_DB).spef $(SPARES_DB).v flow/eco_flush.tcl scripts/eco_decodes.py flow/gds_pins.py tools/spares.mk $(PLAN_SETTINGS),mkdir -p $(FLOW_RESULTS) && python3 scripts/eco_decodes.py --netlist $(SPARES_DB).v --liberty $(VT_SLOW_LIBERTY) --address $(ECO_ADDRESS) -o $(FLOW_RESULTS)/8_eco.decodes.tsv && $(call flow_eco_change,8_eco) && $(call flow_vt_gds,8_eco,eco) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/8_eco.gds && cp $(dir $(SPARES_DB))scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt,$(TOOL_VERSIONS) $(UTLB_ENTRIES) $(ECO_SI_MARGIN))
 
 # The second change, on the database of the first, takes the core reset out of the register port's access
-# qualifier for the registers that the reset does not clear, ties off the parity error in the walk-cache sweep match,
-# and lets the core reset clear the flush register. The gates that it rewires are found by their function first.
-# A term of the qualifier whose driver has less setup slack (ps) than the margin is read through an inverter. The
-# margin is the flow's 25 ps target plus the few picoseconds that a short stub costs such a driver.
-ECO_TAP_MARGIN ?= 30
-
+# qualifier and joins it again for the registers that synthesis let rely on it, ties off the parity error in the
+# walk-cache sweep match, and lets the core reset clear the flush register. The gates that it rewires are found by
+# their function first.
 $(STAMPS)/9_fix: $(STAMPS)/8_eco FORCE
-	$(call run_stage,9_fix,$(FLOW_RESULTS)/8_eco.odb $(FLOW_RESULTS)/8_eco.spef $(FLOW_RESULTS)/8_eco.v flow/eco_fixes.tcl scripts/eco_fix_points.py scripts/check_reset_reach.py flow/gds_pins.py tools/spares.mk $(PLAN_SETTINGS),python3 scripts/eco_fix_points.py --netlist $(FLOW_RESULTS)/8_eco.v --liberty $(VT_SLOW_LIBERTY) -o $(FLOW_RESULTS)/9_fix.points.tsv && $(call flow_eco_fixes,9_fix) && $(call flow_vt_gds,9_fix,fix) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/9_fix.gds,$(TOOL_VERSIONS) $(ECO_TAP_MARGIN))
+	$(call run_stage,9_fix,$(FLOW_RESULTS)/8_eco.odb $(FLOW_RESULTS)/8_eco.spef $(FLOW_RESULTS)/8_eco.v flow/eco_fixes.tcl scripts/eco_fix_points.py scripts/check_reset_reach.py flow/gds_pins.py tools/spares.mk $(PLAN_SETTINGS),python3 scripts/eco_fix_points.py --netlist $(FLOW_RESULTS)/8_eco.v --liberty $(VT_SLOW_LIBERTY) -o $(FLOW_RESULTS)/9_fix.points.tsv && $(call flow_eco_fixes,9_fix) && $(call flow_vt_gds,9_fix,fix) && klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/9_fix.gds,$(TOOL_VERSIONS))
 	@mkdir -p $(FINAL_DIR)
 	@for kind in def gds; do \
 	  cmp -s $(FLOW_RESULTS)/9_fix.$$kind $(FINAL_DIR)/dtlb.$$kind || cp $(FLOW_RESULTS)/9_fix.$$kind $(FINAL_DIR)/dtlb.$$kind; \
