@@ -734,6 +734,18 @@ tree the clocks are ideal, so hold figures there are not meaningful. Cells and c
      - 46,411 synthesized again (60,923 routed)
      - 6,765
      - 59.8%
+   * - release-6
+     - 4f71a74
+     - clean clone, every layout rebuilt (seven DEFs byte-identical), ``make signoff`` exit 0 in 1 h 41 min: SIGNOFF
+       PASS for all five and for ``--release`` of revision 0x0101; release 1.3
+     - +26.6
+     - 0
+     - +9.9
+     - 1 (0)
+     - 0
+     - as runs freeze-2, final-4, leak-2, spares-5 and fix-7
+     - n/a
+     - n/a
 
 The route runs' overflow is that of the first global route pass. Up to run final-3 it lay in the strap columns over and
 north of the main-TLB macros and routed with no violation each time. The layout runs of the final revision judged its
@@ -771,9 +783,10 @@ Records
 - `review-cases <review-cases.rst>`_: the second review's directed tests on the base and the final RTL.
 - `final <final.rst>`_: the final revision in the frozen outline, and its sign-off runs.
 - `route-overflow <route-overflow.rst>`_: the final revision's global-route overflow, located and removed.
-- `release <release.rst>`_: the clean-clone runs of releases 1.0, 1.1 and 1.2.
+- `release <release.rst>`_: the clean-clone runs of releases 1.0 to 1.3.
 - `1ghz <1ghz.rst>`_: the final revision at the 1 GHz speed grade, its failing classes, closure and sign-off.
 - `leakage <leakage.rst>`_: leakage of the 1 GHz revision at three corners, the RVT trial, and the Vt recovery on
   the routed layout.
-- `eco <eco.rst>`_: spare cells in the 1 GHz layout's base layers, and the wcumissforce flush made on them in metal
-  only (revision 0x0101), with `eco-paths.tsv <eco-paths.tsv>`_, the slack and wire length of each net it touched.
+- `eco <eco.rst>`_: spare cells in the 1 GHz layout's base layers, the wcumissforce flush made on them in metal
+  only (revision 0x0101), and the second metal-only change that mends its access qualifier, sweep parity and flush
+  register reset, with `eco-paths.tsv <eco-paths.tsv>`_, the slack and wire length of each net they touched.

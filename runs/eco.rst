@@ -346,7 +346,8 @@ each with ``files.synth: there is no file build/eco/synth/dtlb.v``: ``make eco-g
 RTL, and the earlier build had that netlist from a synthesis run outside that goal. It wrote 17 of the 18 record rows.
 Commit fc59a24 makes the layout goal synthesize it (46,264 cells), and run record-eco-2 (``--record --only
 size,equiv,gatesim``, 8 threads) passed those three on the same layout and wrote the row ``synth_cells``. Every check
-has therefore passed on this layout, but over two runs; SIGNOFF PASS from one run is left to release 1.3.
+has therefore passed on this layout, but over two runs. The layout after the second change gave SIGNOFF PASS in one
+run (eco-signoff-4, below).
 
 Run eco-signoff-2 (``make eco-signoff-run``, 6 threads) signed off run eco-16's layout with ``base_layers`` frozen
 against the spare-cell database. It passed its first 16 checks (frozen, lvs, electrical, slack and equiv among them)

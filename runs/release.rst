@@ -211,11 +211,11 @@ CI now runs its parts side by side at about eight threads, and every check of CI
 (14.7 min) when commit dbc91e3 landed, and in 968 s (16.1 min) on a clean clone of commit 33c2baa with the machine
 otherwise idle.
 
-Release 1.3 (not released)
---------------------------
+Release 1.3
+-----------
 
-Release 1.3 is to be every revision with the spare-cell database and revision 0x0101, signed off from one clean run,
-and the ``--release`` sign-off of revision 0x0101. Their record rows were written first, on a build made afresh from
+Release 1.3 is every revision with the spare-cell database and revision 0x0101, signed off from one clean run, with
+the ``--release`` sign-off of revision 0x0101. Their record rows were written first, on a build made afresh from
 commit c9a9e97 (runs record-spares, record-eco and record-eco-2 in runs/README.rst): record-eco found that ``make
 eco-gds``, and so ``make signoff``, never synthesized the changed RTL that revision 0x0101's sign-off reads as
 ``files.synth``, which commit fc59a24 mended. Commit 24ec554 let ``make signoff`` start its five sign-offs as job
@@ -253,3 +253,52 @@ CI (``.ci/run``, an empty HOME) passed on a clean clone of commit 8250f17 in 1,2
 otherwise idle after release-5 was stopped: over the 20-minute aim. The changed revision's bench (1,232 s) and
 mutants (1,278 s), which ran side by side with the other parts, were its longest parts; the final revision's bench
 took 711 s.
+
+Run release-6
+~~~~~~~~~~~~~
+
+Release 1.3 is every revision with the spare-cell database and revision 0x0101 after its second metal-only change,
+at commit 4f71a74 (``4f71a74b23a5d95ce74bbabcd17d81cbbe92c258``). Run release-6 took a clean clone of that commit,
+with an empty HOME, no ``build/`` and the locked limits beside the clone. ``make signoff SIGNOFF_LANES=2
+SIGNOFF_THREADS=5`` started at 00:51 and laid out every revision in 11 minutes. The routed DEFs were byte-identical
+to those of the earlier runs:
+
+::
+
+   0116a79d  build/flow/final/dtlb.def                          base, run freeze-2
+   908bc7e6  build/final/flow/final/dtlb.def                    final, run final-4
+   ab18a970  build/1ghz/flow/results/asap7/dtlb/base/6_final.def 1 GHz before the recovery, run 1ghz-12
+   81522ced  build/1ghz/flow/final/dtlb.def                     1 GHz after the recovery, run leak-2
+   b2ad1781  build/1ghz/flow/spares/dtlb.def                    spare-cell database, run spares-5
+   6c1cdc98  build/eco/flow/results/asap7/dtlb/base/8_eco.def   revision 0x0101's first change, run eco-16
+   e8a95f65  build/eco/flow/final/dtlb.def                      revision 0x0101 after both changes, run fix-7
+
+The five sign-offs then ran two at a time, the longest first, and ``signoff run signoff/dtlb-1ghz-eco.toml --release
+-j 4 --out build/eco/signoff/release`` beside them, so three ran at once (30 GiB of the machine's 47 GiB in use when
+it was looked at). ``make signoff`` ended with exit status 0 after 1 h 41 min (6,082 s), and every sign-off gave
+SIGNOFF PASS with its own checks passing:
+
+=========================  =======  ==============  ===========  ==========  =======
+Sign-off                   Checks   Setup SS        Hold FF      Power TT    IR drop
+=========================  =======  ==============  ===========  ==========  =======
+Base                       29       +86.3 ps        +10.0 ps     52.78 mW    1.59%
+Final                      30       +73.7 ps        +6.9 ps      52.97 mW    1.44%
+1 GHz (release 1.2)        30       +22.9 ps        +9.9 ps      55.69 mW    1.53%
+Spare-cell database        30       +26.5 ps        +9.9 ps      55.75 mW    1.53%
+Revision 0x0101            30       +26.6 ps        +9.9 ps      55.75 mW    1.53%
+Revision 0x0101, release   30       +26.6 ps        +9.9 ps      55.75 mW    1.53%
+=========================  =======  ==============  ===========  ==========  =======
+
+The ``--release`` sign-off of revision 0x0101 gave SIGNOFF PASS against the release bars, with nothing open, in
+3,127 s. Each sign-off's record check held its figures to ``runs/signoff.csv``; the base revision's frozen check is
+not applicable, having no earlier layout to hold to. The own checks that passed include the DEF comparison of each
+later revision with the base, the views' read-back, the bound properties with the 11 planted faults of each later
+revision, scan shift through all eight chains and the four-state reset of each revision, the targets, the leakage
+recovery's same-footprint check, the spare check on both databases and, for revision 0x0101, the core reset's reach
+on its synthesized netlist and its layout. Release 1.3 is signed off by run release-6.
+
+CI (``.ci/run``, an empty HOME) passed on a clean clone of commit dcc1eaa, which differs from the release commit by
+the removal of a setting that no script read and by documents, in 410 s (6.8 min) with the machine otherwise idle,
+after release-6 had ended. Its parts now include the core reset's reach on revision 0x0101's synthesized netlist and
+on the base netlist as its bad input, and the chain-end case of the floorplan check. The same CI had taken 1,327 s at
+the landing before.

@@ -25,7 +25,8 @@ maintenance sweep removed without a log.
 ## Targets and results
 
 Figures of revision 0x0101 are those of run eco-signoff-4 (the layout of commit 7c15926, with both metal-only
-changes, not yet released), with its leakage from `make eco-leakage-report` on the same build.
+changes), which release 1.3 (run release-6, commit 4f71a74, a clean clone) gave again to the digit, with its leakage
+from `make eco-leakage-report` on the build of run eco-signoff-4.
 Figures of the 1 GHz revision are those of release 1.2, from run release-4 (commit dbc91e3, a clean clone, with its
 leakage report run in the same clone after the sign-off), those of the final revision from run final-4
 (commit 23d6be5), those of the base revision from run freeze-2 (commit 24bd3c2); see `runs/`. Paths through the macros and the macros' power rest on their typical-only timing view
@@ -61,8 +62,8 @@ with a 10% derate, so those figures are estimates.
 The base and final revisions and the 1 GHz revision with its leakage recovered are signed off and released (release
 1.2). The spare-cell database gave SIGNOFF PASS in run record-spares, on a build made afresh from commit c9a9e97.
 Revision 0x0101, made in metal only on that database in two changes, gave SIGNOFF PASS in one run, run
-eco-signoff-4 on the layout of commit 7c15926, and its own checks passed. Release 1.3, a clean run of all five
-sign-offs with the `--release` sign-off of revision 0x0101, is not done yet.
+eco-signoff-4 on the layout of commit 7c15926, and its own checks passed. Release 1.3 (below) signed off all five
+from one clean clone, with the `--release` sign-off of revision 0x0101.
 
 - Revision 0x0101's second change (`runs/eco.rst`, runs fix-1 to fix-7, eco/reset_sweep.patch) mends three faults
   that a reading of the delivered revision found (doc/design_review.rst, E9 to E12): the register port qualified an
@@ -112,7 +113,7 @@ sign-offs with the `--release` sign-off of revision 0x0101, is not done yet.
   settings are unchanged.
 
 Revision points (a checkout holds no tags, so the commits are given in full; the tags `base-signoff`,
-`final-signoff`, `v1.0`, `1ghz-signoff`, `v1.1` and `v1.2` name the same commits where they exist):
+`final-signoff`, `v1.0`, `1ghz-signoff`, `v1.1`, `v1.2` and `v1.3` name the same commits where they exist):
 
 | Revision | Commit | Signed off by |
 |---|---|---|
@@ -126,20 +127,18 @@ Revision points (a checkout holds no tags, so the commits are given in full; the
 | Release 1.2 (1 GHz revision with its leakage recovered, tag `v1.2`) | `dbc91e37655b9da0ebd2533d6cafd964d3bfc28e` | run release-4, all three revisions and `--release`; record written after it by run record-4 on the same build |
 | Spare-cell database (1 GHz revision with 576 spares in its base layers) | `edadd5855adea891a9d0fee04f4936617f2fff58` | run spares-signoff-2 on run spares-5's layout (DEF md5 b2ad1781); run record-spares on the same layout rebuilt at commit c9a9e97 |
 | Revision 0x0101 (the wcumissforce flush, in metal only on the spare-cell database) | `b262ff7885b4f33b4d78803d618971207dd1d77f` | run eco-signoff-2 on run eco-16's layout (DEF md5 6c1cdc98); runs record-eco and record-eco-2 on the same layout rebuilt at commit c9a9e97 |
-| Release 1.3 candidate (every revision, with the record of the spare-cell database and revision 0x0101) | `f594bde2b6b3ee0b121fef618ef69be8356d62a7` | none yet: run release-5 from a clean clone rebuilt every layout byte-identical and was stopped during the sign-offs |
+| Earlier release 1.3 candidate (revision 0x0101 with its first change only) | `f594bde2b6b3ee0b121fef618ef69be8356d62a7` | none: run release-5 from a clean clone rebuilt every layout byte-identical and was stopped during the sign-offs |
 | Revision 0x0101 with its second change (access qualifier, sweep parity, flush register reset) | `7c159260f4e284b1328e3540f47f14e1433199a3` | run eco-signoff-4 on run fix-7's layout (DEF md5 e8a95f65), SIGNOFF PASS in one run, own checks passed |
+| Release 1.3 (every revision, the spare-cell database and revision 0x0101 with both changes, tag `v1.3`) | `4f71a74b23a5d95ce74bbabcd17d81cbbe92c258` | run release-6 from a clean clone, all five and `--release` of revision 0x0101 |
 
 Open:
 
-- Release 1.3 has not been run. Run release-5 was stopped during its sign-offs (`runs/release.rst`).
 - Releases 1.0 to 1.2 keep two faults that revision 0x0101 mends (E9 and E10): a core reset asserted at the
   completing edge of a register read can acknowledge a torn word, and a maintenance sweep invalidates a walk-cache
   way with bad parity of any VMID without logging it. The base, final and 1 GHz revisions fail the reset check for the
   first, and their RTL is frozen.
 - The reset check looks only at the registers that the core reset reaches, so it cannot see a register whose reset a
   change has lost; the sign-off's equiv check found the one case (run fix-6).
-- CI passed in 1,327 s (22.1 min) at the last landing, over the 20-minute aim. Its longest parts are the bench and
-  the mutants of revision 0x0101.
 - The flush register of revision 0x0101 is a spare flop on no scan chain, so scan test neither loads nor observes it,
   and stuck-at faults on it, on the keep trunk and on the valid bits' SE select are not covered by scan. No capture
   simulation of the changed netlist was run. The spare flops have no reset pin, so the flush register is cleared
@@ -184,26 +183,23 @@ Open:
 - The base revision has about 41,900 cells against the planned 48,000, with the micro-TLB at its 20-entry maximum, and
   the final revision 46,600 against about 52,000. No logic is added to reach a size.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the 1 GHz revision with its leakage recovered, at commit `dbc91e37655b9da0ebd2533d6cafd964d3bfc28e`.
-Run release-4 took a clean clone of that commit, with an empty HOME, no `build/` and the locked limits beside it, on
-an otherwise idle machine. `make signoff SIGNOFF_THREADS=6` built all three revisions from RTL to GDS and views, the
-1 GHz layout ending with its leakage recovery, and ended with exit status 0 after 2 h 23 min. It gave SIGNOFF PASS for
-the base revision (29 checks), the final revision (30 checks) and the 1 GHz revision (30 checks, lock, frozen and
-record included), and the own checks passed on all three. The 1 GHz revision's `--release` sign-off, started beside
-it, gave SIGNOFF PASS against the release bars in 1 h 47 min, with nothing open.
+Release 1.3 is every revision with the spare-cell database and revision 0x0101 after both of its metal-only changes,
+at commit `4f71a74b23a5d95ce74bbabcd17d81cbbe92c258`. Run release-6 took a clean clone of that commit, with an empty
+HOME, no `build/` and the locked limits beside it. `make signoff SIGNOFF_LANES=2 SIGNOFF_THREADS=5` built every
+revision from RTL to GDS and views in 11 minutes, each routed DEF byte-identical to the earlier runs', and ended with
+exit status 0 after 1 h 41 min. It gave SIGNOFF PASS for the base revision (29 checks), the final revision, the 1 GHz
+revision, the spare-cell database and revision 0x0101 (30 checks each), and the own checks passed on all five.
+Revision 0x0101's `--release` sign-off, run beside it, gave SIGNOFF PASS against the release bars in 52 minutes, with
+nothing open. Its figures are those of the targets table; the other revisions gave those of their earlier releases
+and of run record-spares. The record is `runs/release.rst`.
 
-The three routed DEFs were byte-identical to those of runs freeze-2, final-4 and 1ghz-12, and the recovered 1 GHz DEF
-to that of run leak-2. The 1 GHz revision's figures are those of the targets table, and the base and final revisions
-gave those of release 1.0. The own checks include the same-footprint check of the recovery (49,625 swaps) and the
-read-back of the views with their leakage. The record is `runs/release.rst`, and the first clean run, release-3, is
-described under Status.
+CI passed in 410 s (6.8 min) on a clean clone of commit dcc1eaa, with an empty HOME and the machine otherwise idle,
+within the 20-minute aim; at the landing before this work it had taken 1,327 s.
 
-CI runs its parts side by side at about eight threads. It passed in 968 s (16.1 min) on a clean clone of commit
-33c2baa, with the machine otherwise idle. Its earlier times are in `runs/release.rst`.
-
-Earlier releases, 1.0 and 1.1, are recorded in `runs/release.rst`.
+Earlier releases, 1.0 to 1.2, are recorded in `runs/release.rst`. They keep the two faults that revision 0x0101
+mends (Open, above).
 
 ## Repository
 
