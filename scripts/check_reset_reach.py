@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Check that the core reset reaches no data or enable pin of a register that it does not clear.
-
-The core reset is asserted asynchronously by its synchronizer, so a register whose next state depends on it can
-sample it while it changes. That is harmless only where the reset then clears the register. For every register
-and clock gate whose data or enable pin the reset reaches through logic in functional mode, the pin's value is
-evaluated with the reset asserted and every other input and register unknown. A register passes where that value
-is a constant, and a clock gate where it is 1, so that the registers behind it are clocked into their reset.
-"""
+"""Check that the core reset reaches no data or enable pin of a register that it does not clear."""
 
 import argparse
 import gzip
@@ -161,7 +154,13 @@ class Design:
 
 
 def reset_reach(design, reset_net, asserted, functional):
-    """Register and clock-gate pins that the reset reaches, each with its state, and the macro pins it reaches."""
+    """Register and clock-gate pins that the reset reaches, each with its state, and the macro pins it reaches.
+
+    The synchronized reset asserts asynchronously, so a register that samples it while it changes is harmless only
+    where the reset then clears it. Each pin reached is evaluated with the reset asserted and every other input and
+    register unknown: a register is cleared where its pin is then constant, and a clock gate is held open where its
+    enable is 1, so that the registers behind it are clocked into their reset.
+    """
     instances = design.instances
     functions = design.functions
     logic = Logic(instances, functions, design.driver)

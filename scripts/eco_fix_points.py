@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Find the gates that a metal-only change rewires, and the nets that carry the core reset.
-
-The core reset is tied off where it enters the register port's access qualifier, and the parity error where it
-enters each walk-cache way's sweep match. A tie's value is what its pin carries with the reset released, or with
-walk-cache parity checking off. Synthesis let some registers that the reset clears rely on the qualifier being low
-in reset, so the reset is joined again into the qualifier where the fanout towards those registers leaves the rest.
-"""
+"""Find the gates that the second metal-only change rewires, and the nets that carry the core reset."""
 
 import argparse
 import re
@@ -93,6 +87,10 @@ def main():
             pending.pop()
         return support_memo[net]
 
+    # The core reset is tied off where it enters the register port's access qualifier, and the parity error where it
+    # enters each walk-cache way's sweep match. A tie's value is what its pin carries with the reset released, or
+    # with walk-cache parity checking off. Synthesis let some registers that the reset clears rely on the qualifier
+    # being low in reset, so the reset is joined again where the fanout towards those registers leaves the rest.
     rows = []
 
     # CORE RESET
