@@ -301,4 +301,5 @@ CI (``.ci/run``, an empty HOME) passed on a clean clone of commit dcc1eaa, which
 the removal of a setting that no script read and by documents, in 410 s (6.8 min) with the machine otherwise idle,
 after release-6 had ended. Its parts now include the core reset's reach on revision 0x0101's synthesized netlist and
 on the base netlist as its bad input, and the chain-end case of the floorplan check. The same CI had taken 1,327 s at
-the landing before.
+the landing before. It passed again in 394 s on a clean clone of commit 2893d69, which shortens two scripts' headers,
+with no folder beside the clone.

@@ -195,8 +195,8 @@ Revision 0x0101's `--release` sign-off, run beside it, gave SIGNOFF PASS against
 nothing open. Its figures are those of the targets table; the other revisions gave those of their earlier releases
 and of run record-spares. The record is `runs/release.rst`.
 
-CI passed in 410 s (6.8 min) on a clean clone of commit dcc1eaa, with an empty HOME and the machine otherwise idle,
-within the 20-minute aim; at the landing before this work it had taken 1,327 s.
+CI passed in 394 s (6.6 min) on a clean clone of commit 2893d69, with an empty HOME, no folder beside the clone and
+the machine otherwise idle, within the 20-minute aim; at the landing before this work it had taken 1,327 s.
 
 Earlier releases, 1.0 to 1.2, are recorded in `runs/release.rst`. They keep the two faults that revision 0x0101
 mends (Open, above).
